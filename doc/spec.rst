@@ -1,0 +1,377 @@
+Tavistock-MD specification
+==========================
+
+Tavistock-MD scores the direct and interpolated prediction modes of one VC-1
+interlaced B-field macroblock (MB) every 128 cycles at 1.0 GHz. For each MB it
+interpolates the forward and backward reference fields along the vectors that
+motion search found, forms the direct vectors from the co-located anchor MB,
+measures every candidate prediction against the source with a sum of absolute
+differences (SAD), adds a lambda-weighted vector cost and returns the cheapest
+mode. It is one flat ASAP7 block of standard cells and eleven SRAM macros.
+Ports, field layouts and registers are in the interface description
+(doc/interface.rst); this page gives the operation, the exact arithmetic and
+the implementation plan.
+
+Data flow
+---------
+
+A descriptor enters through ``desc_in``, a one-entry buffer. ``mb_seq`` starts
+the MB once its source MB, its window columns and its anchor word are stored
+and a result slot is free, and then drives both interpolation pipes through
+three passes of 38 cycles each. ``direct_mv`` reads the anchor word at the start
+of the MB and has the direct vectors ready before pass 3. The pipes' 8-pixel
+outputs go to ``sad_tree``, which reads the source word for the same position
+from ``src_buf`` and accumulates up to five SADs a cycle. ``pred_buf`` keeps the
+pass 1 predictions for the mixed-polarity averages of pass 2. After pass 3 the
+nine SADs go to ``ranker``, which adds the vector costs from ``mv_cost``, keeps
+the running minimum over one candidate a cycle, and packs the four result
+beats into ``res_out``.
+
+.. list-table:: Passes
+   :header-rows: 1
+
+   * - pass
+     - both pipes read
+     - SADs formed
+   * - 1
+     - polarity 0 at F0 and B0
+     - F0, B0, avg(F0,B0); F0 and B0 are written to ``pred_buf``
+   * - 2
+     - polarity 1 at F1 and B1
+     - F1, B1, avg(F1,B1), avg(F0,B1), avg(F1,B0)
+   * - 3
+     - polarity ``dir_pol`` at the direct vectors
+     - direct = avg(DF,DB); skipped in the ranking when out of reach
+
+Passes run back to back on the window ports: a pass issues 38 reads (19
+reference rows, two reads a row) and the next pass starts in the following
+cycle. MBs of a row, and the rows themselves, also follow back to back, so the
+MB period is 114 cycles plus at most four of turnaround when the streams keep
+up. This leaves about ten cycles of the 128 for fill stalls.
+
+Schedule and sizes
+------------------
+
+LANES, the horizontal output width of a pipe, is 8. A 16-pixel block row needs
+19 reference pixels (one left, two right, for the 4-tap filter), so each row is
+read as two 16-pixel reads that together cover the 19 columns, compensated and
+vertically filtered 10 columns a cycle, and horizontally filtered 8 columns a
+cycle. The compensation and vertical stages are ceil(19 / ceil(16 / LANES)) =
+10 wide. A pass streams 19 rows in 38 cycles, the first three rows priming the
+vertical filter, and yields 32 output beats of 8 pixels.
+
+The read path delivers 16 pixels a cycle, so a pass can never be shorter than
+38 cycles. Ten lanes would give 114 cycles per MB against the 102.4 that
+1024/LANES asks for, and six lanes would need outputs packed across rows. Eight
+lanes meet 128 cycles with ten to spare; the trial synthesis record in runs/
+gives the cell count that followed.
+
+Latency from the descriptor handshake to the last result beat is about three
+cycles of handshake and start, 114 of passes, the pipe depth, about 12 of SAD
+and ranking and four beats of egress. The bench measures it; the limit is 160
+cycles without contention.
+
+Arithmetic
+----------
+
+Vectors and positions
+~~~~~~~~~~~~~~~~~~~~~
+
+Vectors are in quarter pixels. For an MB at column ``k`` and row ``r``, a
+vector ``(vx, vy)`` into reference polarity ``q`` is first given the
+opposite-polarity offset: when ``q`` differs from the current field's
+polarity ``field_pol``, ``vy`` gains +2 (current field bottom, reference top)
+or -2 (current field top, reference bottom), because the two fields of a frame
+lie half a field row apart. Call the result ``ey``. Then
+
+- ``ix = vx >>> 2``, ``fx = vx & 3``, ``iy = ey >>> 2``, ``fy = ey & 3``;
+- prediction pixel ``(i, j)``, ``i`` the column and ``j`` the row, both 0 to
+  15, is filtered from reference pixels at picture column
+  ``X = 16k + ix + i + t`` and window row ``W = 8 + iy + j + u``, for taps
+  ``t, u`` in -1, 0, +1, +2;
+- ``X`` is clamped to 0 to ``16 * width_mb - 1`` (edge replication).
+
+The window reach is ``ix`` from -47 to 46 and ``iy`` from -7 to 6, which keeps
+``X`` within columns ``k-3`` to ``k+3`` and ``W`` within 0 to 31. In vector terms
+``vx`` lies in -188 to 187 and ``ey`` in -28 to 27. A descriptor vector beyond
+the reach is clamped: ``vx`` to its range, and ``ey`` to its range before the
+offset is taken off again. The clamped vector is the one scored, costed and
+returned. A direct vector beyond the reach is never clamped: the direct
+candidate is marked invalid and skipped by the ranker.
+
+Intensity compensation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each reference field (forward or backward, polarity 0 or 1) has its own
+enable, scale and offset in the MB's parameter set. A reference pixel ``p`` is
+compensated before filtering::
+
+    c = enable ? clip((scale * p + offset + 32) >>> 6, 0, 255) : p
+
+with ``scale`` unsigned 8 bits and ``offset`` signed 16 bits.
+
+Bicubic filter
+~~~~~~~~~~~~~~
+
+The taps are VC-1's bicubic taps, with the half-pixel taps scaled to the same
+gain of 64, so that every phase and both directions share one datapath:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - taps at -1, 0, +1, +2
+   * - 0
+     - 0, 64, 0, 0
+   * - 1
+     - -4, 53, 18, -3
+   * - 2
+     - -4, 36, 36, -4
+   * - 3
+     - -3, 18, 53, -4
+
+The vertical filter runs first, on compensated pixels, and is rounded to 13
+bits; the horizontal filter then runs on those values::
+
+    v = sum over u of tap[fy][u] * c(X, W + u)       range -1785 to 18105
+    m = (v + 4) >>> 3                                range -224 to 2263
+    h = sum over t of tap[fx][t] * m(X + t)
+    pred = clip((h + 256) >>> 9, 0, 255)
+
+With both phases 0 this returns the compensated pixel exactly. The rounding is
+the block's own and is not the decoder's reconstruction: the evaluator only
+ranks modes, and the reconstruction loop downstream does the exact motion
+compensation.
+
+Averaging, SAD and vector cost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An averaged prediction is ``(f + b + 1) >> 1`` per pixel, and the direct
+prediction is the average of the two direct predictions. A SAD is the sum of
+``|pred - src|`` over the 256 pixels (16 bits).
+
+The vector cost of a component difference ``d`` (in quarter pixels) is
+``bits(d) = 1`` for ``d = 0`` and ``2 * floor(log2 |d|) + 3`` otherwise. A
+vector costs ``bits(vx - px) + bits(vy - py)`` against its direction's
+predictor (``PF`` or ``PB``), using the clamped vector. Costs are
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - cost
+   * - F0, F1
+     - SAD + lambda * bits(Fq - PF)
+   * - B0, B1
+     - SAD + lambda * bits(Bq - PB)
+   * - avg(Fa,Bb)
+     - SAD + lambda * (bits(Fa - PF) + bits(Bb - PB))
+   * - direct
+     - SAD (no vector is coded)
+
+Costs are 17 bits and never saturate inside the block.
+
+Ranking
+~~~~~~~
+
+The candidates are visited in the order 0 to 8 of ``best_mode`` (F0, F1, B0,
+B1, avg(F0,B0), avg(F1,B1), avg(F0,B1), avg(F1,B0), direct). The running
+minimum takes a candidate only if its cost is strictly lower, so a tie goes to
+the lower index. An invalid direct candidate is passed over. The compare and
+select close in one cycle.
+
+Direct vectors
+~~~~~~~~~~~~~~
+
+The co-located anchor word holds four vectors, each with its reference
+polarity, and an intra flag.
+
+1. Intra anchor: both direct vectors are (0, 0) and ``dir_pol`` is
+   ``field_pol``.
+2. Otherwise count the anchor vectors of polarity 1 (``n1``). The dominant
+   polarity ``P`` is 1 for ``n1 >= 3``, 0 for ``n1 <= 1``, and ``field_pol``
+   for ``n1 = 2``.
+3. Take the vectors of polarity ``P`` and form, component by component, the
+   median of four (``(a+b+c+d - max - min) >>> 1``), of three, or the mean of
+   two (``(a+b) >>> 1``), as their number is 4, 3 or 2.
+4. With ``bf = bfraction`` of the MB's parameter set,
+   ``DF = (bf * mv + 128) >>> 8`` and ``DB = ((bf - 256) * mv + 128) >>> 8``
+   for each component.
+5. ``dir_pol = P``. The direct candidate is valid only if both vectors, after
+   the opposite-polarity offset for ``P``, lie within the reach.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - holds
+   * - ``u_fwin_p{0,1}_{even,odd}``
+     - ``fakeram_256x64``
+     - forward window, polarity 0 or 1, even or odd 8-pixel words
+   * - ``u_bwin_p{0,1}_{even,odd}``
+     - ``fakeram_256x64``
+     - backward window
+   * - ``u_anchor_{0,1}``
+     - ``fakeram_256x128``
+     - anchor words of alternate pairs of MB rows
+   * - ``u_src``
+     - ``fakeregfile_64x64``
+     - two source MBs of 32 words
+
+Window ring
+~~~~~~~~~~~
+
+A direction's window is a ring of eight column slots. Columns are numbered
+``n`` from 0 since reset or BIST, in the order they are sent, and column ``n``
+lives in slot ``n mod 8``. MB number ``m`` (also counted from 0) is column
+``m`` of the stream, because every MB has exactly one column, so MB ``m`` at
+column ``k`` of its row reads columns ``m-3`` to ``m+3`` that lie within its row
+(``m-k`` to ``m-k+width_mb-1``).
+
+Word ``w = X >> 3`` of a row lies in bank ``w & 1`` (even or odd macro) of
+slot ``(w >> 1)``'s column, and a window row ``W`` of slot ``s`` is at address
+``{W[4:0], s[2:0]}``. A fill beat writes both banks of one polarity at the same
+address.
+
+Column ``n`` may be written once MB ``n-5`` has issued its last window read,
+since column ``n-8`` in the same slot is read last by MB ``n-5``. MB ``m`` may
+start once columns up to ``min(m+3, m-k+width_mb-1)`` are complete. At the
+steady state column ``m+4`` fills during MB ``m``: polarity 1 during pass 1,
+which reads polarity 0, and polarity 0 during pass 2. The last four MBs of a
+row fill the next row's first four columns, so a row starts with no bubble. At
+half the fill rate a column needs 128 cycles and the MB period stretches to
+about that of the fill.
+
+A fill beat meets a read only on a polarity that the current pass reads; the
+read wins, and ``win_fill`` holds the beat in a one-entry register with
+``_ready`` low until it can write.
+
+Anchor ping-pong
+~~~~~~~~~~~~~~~~
+
+Anchor words are stored by pairs of MB rows: pair ``p`` (rows ``2p`` and
+``2p+1``, counted across fields since reset or BIST) goes to ``u_anchor_{p mod
+2}`` at address ``{r[0], k[6:0]}``. A field of odd height ends its last pair
+after one row. Pair ``p`` may be written once every MB of pair ``p-2`` has read
+its anchor word. MB ``m`` may start once anchor word ``m`` is stored, which
+the anchor stream's raster order makes a simple count.
+
+Source double buffer
+~~~~~~~~~~~~~~~~~~~~
+
+Source MB ``s`` is written to half ``s mod 2`` of ``u_src`` (address
+``{s[0], beat}``) through the write port, once MB ``s-2`` has made its last
+source read. The read port serves ``sad_tree``, 32 words a pass. Both ports
+are clocked by ``clk``.
+
+Every macro is enabled only in a cycle that reads or writes it.
+
+Sequencing
+----------
+
+``mb_seq`` counts MBs (``m``), the MB position ``(k, r)``, columns done
+reading, and result credits. ``desc_ready`` is high only when all of these
+hold, so that the MB's first read follows within three cycles of the
+handshake:
+
+- the buffer in ``desc_in`` is empty;
+- the current MB, if any, has begun its pass 3 reads;
+- the source MB ``m`` is complete;
+- window columns up to ``min(m+3, m-k+width_mb-1)`` are complete in both
+  directions;
+- anchor word ``m`` is stored;
+- a result credit is free (two credits: one for each packet that ``res_out``
+  can hold, taken at MB start and returned when its last beat leaves);
+- neither reset nor BIST is active, and ``desc_in``'s clock was running in the
+  previous cycle.
+
+Field parameters are taken from the set that the descriptor names, when the MB
+starts. ``GEOMETRY`` is a single register, to be written only while idle.
+
+Resets, clocks and test
+-----------------------
+
+``clk`` and ``reg_clk`` are asynchronous. The register handshake crosses them
+as levels: ``reg_port`` holds address and data stable and raises a request
+level, which ``csr`` synchronizes and acts on at its rising edge; ``csr``
+answers with an acknowledge level and holds read data until the request
+falls. Both synchronizers of ``csr`` and its edge detector reset to 1, so a
+request can run only after a low level has been seen since the core's reset,
+and a request held across a core reset never runs.
+
+``reg_port`` synchronizes the core's reset state. A request that is open at any
+time while that state shows reset completes with ``reg_err``: after taking the
+acknowledge and data, ``reg_port`` waits three more ``reg_clk`` cycles and
+returns ``reg_err`` if the core's reset state was seen in that time or since
+the request began. After ``reg_rst_n`` the port ignores a request until it has
+sampled ``reg_req`` low. The register port's own reset is released through
+``reset_sync`` and then passes two more ``reg_clk`` flops without asynchronous
+clear, so that its assertion reaches every flop of ``reg_port`` in the same
+cycle; ``reg_ack`` and ``reg_err`` are also held low directly by the
+synchronizer's output.
+
+Each reset is asserted asynchronously and released through its own
+``reset_sync``; every functional flop has a synchronous reset. While ``rst_n``
+is asserted every root clock gate is forced open, so every flop sees its
+reset. In ``test_mode`` the reset synchronizers are bypassed, ``reg_port`` is
+clocked from ``clk`` through ``clock_mux``, and ``scan_en`` opens every clock
+gate, so shift runs on one clock at 100 MHz. Scan is full, on 16 chains of
+lengths within 5% of each other, stitched by location after placement; the
+synchronizers' asynchronous flops stay off the chains.
+
+Clock gating
+------------
+
+Root gates stand beside the clock entry, one for each group below. Each
+enable is a register in ``mb_seq`` or ``csr`` set one cycle ahead of use and
+ORed with the core reset. Further gates are inferred at synthesis from
+register enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - units
+     - open while
+   * - ``fpipe``
+     - forward ``interp_pipe``
+     - an MB is in its passes or the pipe drains
+   * - ``bpipe``
+     - backward ``interp_pipe``
+     - the same
+   * - ``score``
+     - ``pred_buf``, ``sad_tree``, ``mv_cost``
+     - the same
+   * - ``rank``
+     - ``ranker``, ``res_out``
+     - ranking runs or a packet is queued
+   * - ``direct``
+     - ``direct_mv``, ``anchor_store``
+     - an anchor word can be written, or direct vectors are being formed
+   * - ``fill``
+     - both ``win_fill``
+     - either window can take a column
+   * - ``source``
+     - ``src_buf``
+     - the source can take a beat, or the scorer reads
+   * - ``bist``
+     - ``mbist``
+     - BIST runs
+
+``desc_in``, ``mb_seq``, ``csr`` and ``reg_port`` are not behind a root gate.
+A stream's ``_ready`` is the AND of its unit's condition and the registered
+enable of its gate from the previous cycle, so no beat is taken while the
+unit's clock is stopped.
+
+Memory BIST
+-----------
+
+``mbist`` runs March C- on all eleven macros together: write 0 up, read 0 and
+write 1 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write 0
+down, read 0 down, each over 256 addresses (64 for ``u_src``, which sees only
+addresses below 64). Each wrapper compares its read data, one cycle later,
+with the expected word and sets its own sticky fail bit.
