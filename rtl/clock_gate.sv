@@ -1,0 +1,20 @@
+// Root clock gate on the kit's integrated gating cell
+`default_nettype none
+
+module clock_gate (
+    input  wire clk,
+    input  wire en,
+    input  wire test_en,
+    output wire gclk
+);
+
+    ICGx1_ASAP7_75t_R u_cell (
+        .GCLK (gclk),
+        .ENA  (en),
+        .SE   (test_en),
+        .CLK  (clk)
+    );
+
+endmodule
+
+`default_nettype wire

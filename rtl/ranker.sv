@@ -1,0 +1,266 @@
+`default_nettype none
+
+// Best mode of an MB and its result packet. From sad_done the nine
+// candidates are visited one a cycle: the first stage adds SAD and vector
+// cost, the second keeps the running minimum (a tie keeps the lower index)
+// and the per-class minima. The packet is formed from these registers and
+// the MB information held since info_valid.
+module ranker (
+    input  wire          clk,
+    input  wire          rst,
+    input  wire          info_valid,
+    input  wire  [10:0]  info_f0_x,
+    input  wire  [8:0]   info_f0_y,
+    input  wire  [10:0]  info_f1_x,
+    input  wire  [8:0]   info_f1_y,
+    input  wire  [10:0]  info_b0_x,
+    input  wire  [8:0]   info_b0_y,
+    input  wire  [10:0]  info_b1_x,
+    input  wire  [8:0]   info_b1_y,
+    input  wire  [3:0]   info_clamped,
+    input  wire  [6:0]   info_mb_x,
+    input  wire  [6:0]   info_mb_y,
+    input  wire          info_field_start,
+    input  wire          info_seq_error,
+    input  wire  [10:0]  info_dir_fwd_x,
+    input  wire  [8:0]   info_dir_fwd_y,
+    input  wire  [10:0]  info_dir_bwd_x,
+    input  wire  [8:0]   info_dir_bwd_y,
+    input  wire          info_dir_pol,
+    input  wire          info_dir_intra,
+    input  wire          info_dir_valid,
+    input  wire          info_dir_out_of_reach,
+    input  wire          sad_done,
+    input  wire  [143:0] sads,
+    input  wire  [119:0] vcost,
+    output logic         pkt_valid,
+    output logic [255:0] pkt_data
+);
+
+    localparam logic [3:0] MODE_DIRECT = 4'd8;
+
+    // MB information
+    logic [19:0] vec_f0;
+    logic [19:0] vec_f1;
+    logic [19:0] vec_b0;
+    logic [19:0] vec_b1;
+    logic [19:0] vec_dir_fwd;
+    logic [19:0] vec_dir_bwd;
+    logic [3:0]  clamped;
+    logic [6:0]  mb_x;
+    logic [6:0]  mb_y;
+    logic        field_start;
+    logic        seq_error;
+    logic        dir_pol;
+    logic        dir_intra;
+    logic        dir_valid;
+    logic        dir_out_of_reach;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            vec_f0 <= '0;
+            vec_f1 <= '0;
+            vec_b0 <= '0;
+            vec_b1 <= '0;
+            vec_dir_fwd <= '0;
+            vec_dir_bwd <= '0;
+            clamped <= '0;
+            mb_x <= '0;
+            mb_y <= '0;
+            field_start <= 1'b0;
+            seq_error <= 1'b0;
+            dir_pol <= 1'b0;
+            dir_intra <= 1'b0;
+            dir_valid <= 1'b0;
+            dir_out_of_reach <= 1'b0;
+        end else if (info_valid) begin
+            vec_f0 <= {info_f0_y, info_f0_x};
+            vec_f1 <= {info_f1_y, info_f1_x};
+            vec_b0 <= {info_b0_y, info_b0_x};
+            vec_b1 <= {info_b1_y, info_b1_x};
+            vec_dir_fwd <= {info_dir_fwd_y, info_dir_fwd_x};
+            vec_dir_bwd <= {info_dir_bwd_y, info_dir_bwd_x};
+            clamped <= info_clamped;
+            mb_x <= info_mb_x;
+            mb_y <= info_mb_y;
+            field_start <= info_field_start;
+            seq_error <= info_seq_error;
+            dir_pol <= info_dir_pol;
+            dir_intra <= info_dir_intra;
+            dir_valid <= info_dir_valid;
+            dir_out_of_reach <= info_dir_out_of_reach;
+        end
+    end
+
+    // Visit counter: mode 0 is visited in the sad_done cycle itself, and
+    // the counter is back at 0 after mode 8
+    logic       visit;
+    logic [3:0] visit_mode;
+
+    assign visit = sad_done || visit_mode != 4'd0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            visit_mode <= '0;
+        end else if (visit) begin
+            visit_mode <= (visit_mode == MODE_DIRECT) ? 4'd0 : visit_mode + 4'd1;
+        end
+    end
+
+    // Stage 1: candidate cost
+    logic [15:0] visit_sad;
+    logic [14:0] visit_vcost;
+    logic        cand_valid;
+    logic [3:0]  cand_mode;
+    logic [16:0] cand_cost;
+
+    assign visit_sad = sads[16*visit_mode +: 16];
+    assign visit_vcost = visit_mode[3] ? 15'd0 : vcost[15*visit_mode[2:0] +: 15];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            cand_valid <= 1'b0;
+        end else begin
+            cand_valid <= visit;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            cand_mode <= '0;
+            cand_cost <= '0;
+        end else if (visit) begin
+            cand_mode <= visit_mode;
+            cand_cost <= 17'(visit_sad) + 17'(visit_vcost);
+        end
+    end
+
+    // Stage 2: running minimum, strictly lower cost only
+    logic        cand_scored;
+    logic        take_best;
+    logic [15:0] cand_cost_sat;
+    logic [3:0]  best_mode;
+    logic [16:0] best_cost;
+
+    assign cand_scored = cand_valid && (cand_mode != MODE_DIRECT || dir_valid);
+    assign take_best = cand_scored && (cand_mode == 4'd0 || cand_cost < best_cost);
+    assign cand_cost_sat = cand_cost[16] ? 16'hFFFF : cand_cost[15:0];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            best_mode <= '0;
+            best_cost <= '0;
+        end else if (take_best) begin
+            best_mode <= cand_mode;
+            best_cost <= cand_cost;
+        end
+    end
+
+    // Class minima, kept saturated: saturation does not change the order
+    logic [15:0] cost_fwd;
+    logic [15:0] cost_bwd;
+    logic [15:0] cost_avg;
+    logic [15:0] cost_direct;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            cost_fwd <= '0;
+        end else if (cand_valid && (cand_mode == 4'd0 || (cand_mode == 4'd1 && cand_cost_sat < cost_fwd))) begin
+            cost_fwd <= cand_cost_sat;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            cost_bwd <= '0;
+        end else if (cand_valid && (cand_mode == 4'd2 || (cand_mode == 4'd3 && cand_cost_sat < cost_bwd))) begin
+            cost_bwd <= cand_cost_sat;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            cost_avg <= '0;
+        end else if (cand_valid && (cand_mode == 4'd4 || (cand_mode[3:2] == 2'b01 && cand_cost_sat < cost_avg))) begin
+            cost_avg <= cand_cost_sat;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            cost_direct <= '0;
+        end else if (cand_valid && cand_mode == MODE_DIRECT) begin
+            cost_direct <= dir_valid ? cand_cost_sat : 16'hFFFF;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pkt_valid <= 1'b0;
+        end else begin
+            pkt_valid <= cand_valid && cand_mode == MODE_DIRECT;
+        end
+    end
+
+    // Vectors of the best mode; a direction that the mode does not use
+    // is sent as zeros
+    logic        fwd_used;
+    logic        bwd_used;
+    logic [19:0] fwd_vec;
+    logic [19:0] bwd_vec;
+    logic        fwd_pol;
+    logic        bwd_pol;
+
+    always_comb begin
+        fwd_used = 1'b1;
+        fwd_vec = '0;
+        fwd_pol = 1'b0;
+        case (best_mode)
+            4'd0, 4'd4, 4'd6: begin
+                fwd_vec = vec_f0;
+            end
+            4'd1, 4'd5, 4'd7: begin
+                fwd_vec = vec_f1;
+                fwd_pol = 1'b1;
+            end
+            MODE_DIRECT: begin
+                fwd_vec = vec_dir_fwd;
+                fwd_pol = dir_pol;
+            end
+            default: begin
+                fwd_used = 1'b0;
+            end
+        endcase
+    end
+
+    always_comb begin
+        bwd_used = 1'b1;
+        bwd_vec = '0;
+        bwd_pol = 1'b0;
+        case (best_mode)
+            4'd2, 4'd4, 4'd7: begin
+                bwd_vec = vec_b0;
+            end
+            4'd3, 4'd5, 4'd6: begin
+                bwd_vec = vec_b1;
+                bwd_pol = 1'b1;
+            end
+            MODE_DIRECT: begin
+                bwd_vec = vec_dir_bwd;
+                bwd_pol = dir_pol;
+            end
+            default: begin
+                bwd_used = 1'b0;
+            end
+        endcase
+    end
+
+    // Result beats
+    assign pkt_data[63:0] = {25'd0, mb_y, mb_x, seq_error, field_start, dir_intra, dir_valid, best_cost, best_mode};
+    assign pkt_data[127:64] = {20'd0, bwd_used, fwd_used, bwd_pol, bwd_vec, fwd_pol, fwd_vec};
+    assign pkt_data[191:128] = {cost_direct, cost_avg, cost_bwd, cost_fwd};
+    assign pkt_data[255:192] = {18'd0, clamped, dir_out_of_reach, dir_pol, vec_dir_bwd, vec_dir_fwd};
+
+endmodule
+
+`default_nettype wire

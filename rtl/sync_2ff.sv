@@ -1,0 +1,28 @@
+// Two-flop level synchronizer
+`default_nettype none
+
+module sync_2ff #(
+    parameter int WIDTH = 1,
+    parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+    input  wire              clk,
+    input  wire              rst,
+    input  wire  [WIDTH-1:0] d,
+    output logic [WIDTH-1:0] q
+);
+
+    logic [WIDTH-1:0] stage;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            stage <= RESET_VALUE;
+            q <= RESET_VALUE;
+        end else begin
+            stage <= d;
+            q <= stage;
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Build the top-level testbench once with Verilator and run every run; any failing run fails the script.
+# Usage: scripts/sim_bench.sh [RUN ...], a run being one of the names below (default: all of them)
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+build=build/bench
+threads=${THREADS:-3}
+
+declare -A runs=(
+    [workload]="+test=workload"
+    [quarter]="+test=quarter"
+    [idle]="+test=idle"
+    [latency]="+test=latency"
+    [stalls]="+test=stalls"
+    [edges]="+test=edges"
+    [direct]="+test=direct"
+    [regs]="+test=regs"
+    [mbist]="+test=mbist"
+    [mbist_anchor]="+test=mbist +stuck_macro=u_anchor_1"
+    [mbist_src]="+test=mbist +stuck_macro=u_src"
+    [resets]="+test=resets"
+)
+order=(workload quarter idle latency stalls edges direct regs mbist mbist_anchor mbist_src resets)
+if [ $# -gt 0 ]; then
+    order=("$@")
+fi
+for name in "${order[@]}"; do
+    [ -n "${runs[$name]:-}" ] || { echo "unknown run $name"; exit 2; }
+done
+
+# Build
+mkdir -p "$build"
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+    --x-initial unique --x-assign unique -j "$threads" --Mdir "$build/obj" -o bench \
+    --top-module tavistock_tb $rtl tb/models/*.sv tb/cell_models.sv tb/tavistock_tb.sv \
+    > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
+
+# Runs, judged as sign-off does: the last line is BENCH PASS and nothing failed
+failed=0
+for name in "${order[@]}"; do
+    log="$build/run.$name.log"
+    start=$(date +%s%N)
+    # shellcheck disable=SC2086
+    "$build/obj/bench" +verilator+seed+1 ${runs[$name]} +period_ns=1 > "$log" 2>&1 || true
+    milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
+    last=$(grep -v -e '^- ' -e '^FIGURE ' "$log" | grep -v '^\s*$' | tail -1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+        verdict=PASS
+    else
+        verdict=FAIL
+        failed=$((failed + 1))
+    fi
+    printf '%-12s %s %6d ms  %s\n' "$name" "$verdict" "$milliseconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+done
+echo "$(( ${#order[@]} - failed )) passed, $failed failed"
+[ "$failed" -eq 0 ]
