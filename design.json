@@ -33,25 +33,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tavistock_tb",
-    "files": ["tb/tavistock_tb.sv"],
+    "files": [
+      "tb/tavistock_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=latency",
+      "+test=stalls",
+      "+test=edges",
+      "+test=direct",
+      "+test=regs",
+      "+test=mbist",
+      "+test=mbist +stuck_macro=u_anchor_1",
+      "+test=mbist +stuck_macro=u_src",
+      "+test=resets"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tavistock_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tavistock_func.sdc"]},
-  "goal": {"figure": "throughput_budget_ratio", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tavistock_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_budget_ratio",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

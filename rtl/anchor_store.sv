@@ -28,7 +28,7 @@ module anchor_store (
 
     // progress
     output logic [15:0]  words_done,
-    output wire          fill_open,
+    output wire          fill_room,
 
     // wrappers
     output wire          a0_ce,
@@ -172,10 +172,9 @@ module anchor_store (
         end
     end
 
-    // Taken from the pair count rather than can_take, which is held low
-    // through reset and BIST and would close the gate for the cycle in which
-    // the unit first takes a word.
-    assign fill_open = (ahead != 2'd2) | hold_valid;
+    // Room for a word, for the direct gate. It comes from the pair count
+    // rather than can_take, which is held low through reset and BIST.
+    assign fill_room = (ahead != 2'd2);
 
 endmodule
 

@@ -176,11 +176,11 @@ module csr (
         if (rst) begin
             bist_go <= 1'b0;
             bist_refused <= 1'b0;
+        end else if (start_asked) begin
+            bist_go <= idle;
+            bist_refused <= ~idle;
         end else begin
-            bist_go <= start_asked & idle;
-            if (start_asked) begin
-                bist_refused <= ~idle;
-            end
+            bist_go <= 1'b0;
         end
     end
 

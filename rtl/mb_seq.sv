@@ -74,7 +74,8 @@ module mb_seq (
     input  wire  [15:0] src_mbs_done,
     input  wire         src_at_boundary,
     input  wire  [15:0] anc_words_done,
-    input  wire         anc_fill_open,
+    input  wire         anc_fill_room,
+    input  wire         anc_valid,
     output logic [15:0] mb_reads_done,
 
     // pipes
@@ -134,7 +135,7 @@ module mb_seq (
     input  wire         res_empty,
     output wire         idle,
 
-    // root clock enables and their copies one cycle later
+    // root clock enables and the qualifiers of the stream units' readies
     output logic        en_fpipe,
     output logic        en_bpipe,
     output logic        en_score,
@@ -600,8 +601,8 @@ module mb_seq (
                     & ($signed(bwin_gap) >= 16'(need))
                     & (credits != 2'd0);
 
-    // The conditions lag by two cycles, which is safe: every count only grows
-    // while m is fixed, and after a start slot_next stays low far longer.
+    // The conditions lag by two cycles. That is safe because every count only
+    // grows while m is fixed, and slot_next stays low far longer after a start.
     always_ff @(posedge clk) begin
         if (rst) begin
             cond_q <= 1'b0;
@@ -626,7 +627,9 @@ module mb_seq (
     // cycle. A stream unit judges its own ready on counts registered in the
     // cycle before, so an enable taken from the same counts is open in every
     // cycle in which the unit can take a beat. A held fill beat belongs to a
-    // column that is not complete yet, which keeps the fill term open.
+    // column that is not complete yet, which keeps the fill term open. The
+    // scorer's source reads need no clock in src_buf except at rd_last, and
+    // that comes after the MB's last window read, when src_open holds.
     logic [15:0] fwin_lead;
     logic [15:0] bwin_lead;
     logic [15:0] src_lead;
@@ -650,6 +653,15 @@ module mb_seq (
     assign pipe_run = desc_loading | start_q | (stage != 2'd3) | cmd_valid;
     assign score_run = desc_loading | start_q | (scoring != 2'd0);
 
+    // The anchor term needs a word on offer as well as room for it, so the
+    // direct gate stays shut through idle. The gate can then close while
+    // anchor_store could take a word, and its qualifier is high only when
+    // the gate was open in the last cycle and is open in this one. A word
+    // that has to wait for a read is written while direct_mv is busy.
+    logic direct_run;
+
+    assign direct_run = start_q | dir_busy | (anc_fill_room & anc_valid) | bist_busy;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             en_fpipe <= 1'b1;
@@ -664,9 +676,9 @@ module mb_seq (
             en_bpipe <= pipe_run | bpipe_busy;
             en_score <= score_run;
             en_rank <= load3 | rank_busy | ~res_empty;
-            en_direct <= start_q | dir_busy | anc_fill_open | bist_busy;
+            en_direct <= direct_run;
             en_fill <= fwin_open | bwin_open | bist_busy;
-            en_source <= src_open | (scoring != 2'd0) | bist_busy;
+            en_source <= src_open | bist_busy;
         end
     end
 
@@ -678,7 +690,7 @@ module mb_seq (
             source_was_open <= 1'b1;
         end else begin
             rank_was_open <= en_rank;
-            direct_was_open <= en_direct;
+            direct_was_open <= en_direct & direct_run;
             fill_was_open <= en_fill;
             source_was_open <= en_source;
         end

@@ -126,8 +126,8 @@ module reg_port (
 
                 // csr never answers a request that was open across a core
                 // reset, so the reset state ends the wait as well. SETTLE then
-                // turns the answer into an error, because the core reset
-                // lasts longer than its synchronizer takes.
+                // turns the answer into an error, which relies on the core
+                // reset lasting longer than the three SETTLE cycles.
                 WAIT_ACK: begin
                     if (ack_sync || core_reset_sync) begin
                         reg_rdata <= ack_rdata;

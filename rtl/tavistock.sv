@@ -643,7 +643,7 @@ module tavistock #(
     logic [15:0] src_mbs_done;
     logic        src_at_boundary;
     logic [15:0] anc_words_done;
-    logic        anc_fill_open;
+    logic        anc_fill_room;
     logic [15:0] mb_reads_done;
     logic        cmd_valid;
     logic [1:0]  cmd_pass;
@@ -759,7 +759,8 @@ module tavistock #(
         .src_mbs_done      (src_mbs_done),
         .src_at_boundary   (src_at_boundary),
         .anc_words_done    (anc_words_done),
-        .anc_fill_open     (anc_fill_open),
+        .anc_fill_room     (anc_fill_room),
+        .anc_valid         (anc_valid),
         .mb_reads_done     (mb_reads_done),
         .cmd_valid         (cmd_valid),
         .cmd_pass          (cmd_pass),
@@ -1028,7 +1029,7 @@ module tavistock #(
         .rd_r          (anc_rd_r),
         .rd_data       (anc_rd_data),
         .words_done    (anc_words_done),
-        .fill_open     (anc_fill_open),
+        .fill_room     (anc_fill_room),
         .a0_ce         (a0_ce),
         .a0_we         (a0_we),
         .a0_addr       (a0_addr),
