@@ -12,7 +12,7 @@ module interp_align #(
     input  wire logic                 rst,
     input  wire logic                 load_capture,
     input  wire logic                 pass_pol,
-    input  wire logic [6:0]           pass_left,
+    input  wire logic [6:0]           pass_left_column,
     input  wire logic                 capture_valid,
     input  wire logic                 capture_back,
     input  wire logic [63:0]          rd_data_p0_even,
@@ -50,7 +50,7 @@ module interp_align #(
             capture_parity <= 1'b0;
         end else if (load_capture) begin
             capture_pol <= pass_pol;
-            capture_parity <= pass_left[3];
+            capture_parity <= pass_left_column[3];
         end
     end
 
@@ -89,17 +89,17 @@ module interp_align #(
     logic [1:0]          align_left_slot;
     logic [1:0]          align_right_slot;
 
-    assign block_left = $signed({2'b00, pass_mb_x, 4'b0000}) + 13'($signed(pass_left));
+    assign block_left = $signed({2'b00, pass_mb_x, 4'b0000}) + 13'($signed(pass_left_column));
     assign right_room = $signed({2'b00, pass_width, 4'b0000}) - block_left;
-    assign left_word = $signed({3'b000, pass_mb_x, 1'b0}) + 11'($signed(pass_left[6:3]));
+    assign left_word = $signed({3'b000, pass_mb_x, 1'b0}) + 11'($signed(pass_left_column[6:3]));
 
     for (genvar p = 0; p < COLUMNS; p++) begin : g_edge
         assign left_edge[p] = block_left < 13'(-p);
         assign right_edge[p] = right_room <= 13'(p);
     end
 
-    assign left_slot = pass_all_left ? {1'b0, pass_left[3]} : 2'(-left_word);
-    assign right_slot = pass_all_right ? {1'b0, !pass_left[3]}
+    assign left_slot = pass_all_left ? {1'b0, pass_left_column[3]} : 2'(-left_word);
+    assign right_slot = pass_all_right ? {1'b0, !pass_left_column[3]}
                                        : 2'({pass_width, 1'b0} - 8'd1 - 8'(left_word));
 
     always_ff @(posedge clk) begin
@@ -110,7 +110,7 @@ module interp_align #(
             align_left_slot <= '0;
             align_right_slot <= '0;
         end else if (load_align) begin
-            align_offset <= pass_left[2:0];
+            align_offset <= pass_left_column[2:0];
             align_left_edge <= left_edge;
             align_right_edge <= right_edge;
             align_left_slot <= left_slot;

@@ -2,11 +2,11 @@
 
 // Interpolation pipe of one direction. A command reads 19 reference rows in
 // 38 cycles, aligns each row with edge replication, compensates and filters it
-// vertically half a row a cycle, and filters it horizontally LANES pixels a
-// cycle. A token per read walks a shift register beside the data and drives
-// every stage's enable, and each stage takes its pass settings from the
-// command registers when the pass's first token reaches the stage before it.
-// Only LANES = 8, with two halves of 10 columns a row, is built.
+// vertically half a row a cycle, then horizontally LANES pixels a cycle. A
+// token per read runs down a shift register beside the data to enable each
+// stage, and a stage loads its pass settings when the pass's first token
+// reaches the stage before it. Only LANES = 8, which splits a row into two
+// halves of 10 columns, is supported.
 module interp_pipe #(
     parameter int LANES = 8
 ) (
@@ -57,37 +57,37 @@ module interp_pipe #(
     logic       read_half;
     logic       read_first;
     logic       read_prime;
-    logic [6:0] pass_left;
+    logic [6:0] pass_left_column;
     logic [6:0] pass_mb_x;
     logic [6:0] pass_width;
     logic       pass_all_left;
     logic       pass_all_right;
 
     interp_read u_read (
-        .clk            (clk),
-        .rst            (rst),
-        .cmd_valid      (cmd_valid),
-        .cmd_pol        (cmd_pol),
-        .cmd_ix         (cmd_vx[10:2]),
-        .cmd_ey         (cmd_ey),
-        .cmd_slot       (cmd_slot),
-        .cmd_mb_x       (cmd_mb_x),
-        .cmd_width      (cmd_width),
-        .accept         (accept),
-        .rd_en          (rd_en),
-        .rd_pol         (rd_pol),
-        .rd_ce_even     (rd_ce_even),
-        .rd_ce_odd      (rd_ce_odd),
-        .rd_addr_even   (rd_addr_even),
-        .rd_addr_odd    (rd_addr_odd),
-        .read_half      (read_half),
-        .read_first     (read_first),
-        .read_prime     (read_prime),
-        .pass_left      (pass_left),
-        .pass_mb_x      (pass_mb_x),
-        .pass_width     (pass_width),
-        .pass_all_left  (pass_all_left),
-        .pass_all_right (pass_all_right)
+        .clk              (clk),
+        .rst              (rst),
+        .cmd_valid        (cmd_valid),
+        .cmd_pol          (cmd_pol),
+        .cmd_ix           (cmd_vx[10:2]),
+        .cmd_ey           (cmd_ey),
+        .cmd_slot         (cmd_slot),
+        .cmd_mb_x         (cmd_mb_x),
+        .cmd_width        (cmd_width),
+        .accept           (accept),
+        .rd_en            (rd_en),
+        .rd_pol           (rd_pol),
+        .rd_ce_even       (rd_ce_even),
+        .rd_ce_odd        (rd_ce_odd),
+        .rd_addr_even     (rd_addr_even),
+        .rd_addr_odd      (rd_addr_odd),
+        .read_half        (read_half),
+        .read_first       (read_first),
+        .read_prime       (read_prime),
+        .pass_left_column (pass_left_column),
+        .pass_mb_x        (pass_mb_x),
+        .pass_width       (pass_width),
+        .pass_all_left    (pass_all_left),
+        .pass_all_right   (pass_all_right)
     );
 
     // Command registers
@@ -152,25 +152,25 @@ module interp_pipe #(
     interp_align #(
         .HALF (HALF)
     ) u_align (
-        .clk             (clk),
-        .rst             (rst),
-        .load_capture    (token_valid[0] && token_first[0]),
-        .pass_pol        (rd_pol),
-        .pass_left       (pass_left),
-        .capture_valid   (token_valid[1]),
-        .capture_back    (token_half[1]),
-        .rd_data_p0_even (rd_data_p0_even),
-        .rd_data_p0_odd  (rd_data_p0_odd),
-        .rd_data_p1_even (rd_data_p1_even),
-        .rd_data_p1_odd  (rd_data_p1_odd),
-        .load_align      (token_valid[1] && token_first[1]),
-        .pass_mb_x       (pass_mb_x),
-        .pass_width      (pass_width),
-        .pass_all_left   (pass_all_left),
-        .pass_all_right  (pass_all_right),
-        .align_valid     (token_valid[2] && token_half[2]),
-        .half            (token_half[4]),
-        .half_pixels     (row_half)
+        .clk              (clk),
+        .rst              (rst),
+        .load_capture     (token_valid[0] && token_first[0]),
+        .pass_pol         (rd_pol),
+        .pass_left_column (pass_left_column),
+        .capture_valid    (token_valid[1]),
+        .capture_back     (token_half[1]),
+        .rd_data_p0_even  (rd_data_p0_even),
+        .rd_data_p0_odd   (rd_data_p0_odd),
+        .rd_data_p1_even  (rd_data_p1_even),
+        .rd_data_p1_odd   (rd_data_p1_odd),
+        .load_align       (token_valid[1] && token_first[1]),
+        .pass_mb_x        (pass_mb_x),
+        .pass_width       (pass_width),
+        .pass_all_left    (pass_all_left),
+        .pass_all_right   (pass_all_right),
+        .align_valid      (token_valid[2] && token_half[2]),
+        .half             (token_half[4]),
+        .half_pixels      (row_half)
     );
 
     interp_compensate #(

@@ -1,11 +1,10 @@
 `default_nettype none
 
-// Command decode and window reads of the interpolation pipe. A command issues
-// 38 reads, two per reference row: read A takes picture words w0 and w0+1,
-// read B words w0+2 and w0+3, where w0 holds the pixel left of the block. A
-// word off the picture, or w0+3 when the block does not reach it, is not read.
-// When every needed word is off one side, read A fetches the picture's edge
-// word instead so that the aligner can replicate its edge pixel.
+// Command decode and window reads. Each reference row takes two reads: read A
+// fetches picture words w0 and w0+1, read B words w0+2 and w0+3, where w0
+// holds the column left of the block. A word off the picture, or w0+3 where
+// the block does not reach it, is not read, and when every needed word lies
+// off one side, read A fetches the picture's edge word in its place.
 module interp_read (
     input  wire logic        clk,
     input  wire logic        rst,
@@ -30,7 +29,7 @@ module interp_read (
     output logic             read_half,
     output logic             read_first,
     output logic             read_prime,
-    output logic [6:0]       pass_left,
+    output logic [6:0]       pass_left_column,
     output logic [6:0]       pass_mb_x,
     output logic [6:0]       pass_width,
     output logic             pass_all_left,
@@ -41,8 +40,7 @@ module interp_read (
     localparam int PRIME_READS = 6;
 
     // Decode of the incoming command
-    logic signed [8:0]  integer_x;
-    logic signed [8:0]  left;
+    logic signed [8:0]  left_column;
     logic signed [5:0]  first_word;
     logic signed [10:0] word [4];
     logic signed [10:0] word_limit;
@@ -62,11 +60,10 @@ module interp_read (
     logic               ce_b_even;
     logic               ce_b_odd;
 
-    assign integer_x = $signed(cmd_ix);
-    assign left = integer_x - 9'sd1;
-    assign first_word = left[8:3];
-    assign parity = left[3];
-    assign reach_last = left[2] & left[1];
+    assign left_column = $signed(cmd_ix) - 9'sd1;
+    assign first_word = left_column[8:3];
+    assign parity = left_column[3];
+    assign reach_last = left_column[2] & left_column[1];
     assign word_limit = $signed({3'b000, cmd_width, 1'b0});
 
     for (genvar j = 0; j < 4; j++) begin : g_word
@@ -169,7 +166,7 @@ module interp_read (
             pass_ce_a_odd <= 1'b0;
             pass_ce_b_even <= 1'b0;
             pass_ce_b_odd <= 1'b0;
-            pass_left <= '0;
+            pass_left_column <= '0;
             pass_mb_x <= '0;
             pass_width <= '0;
             pass_all_left <= 1'b0;
@@ -184,7 +181,7 @@ module interp_read (
             pass_ce_a_odd <= ce_a_odd;
             pass_ce_b_even <= ce_b_even;
             pass_ce_b_odd <= ce_b_odd;
-            pass_left <= left[6:0];
+            pass_left_column <= left_column[6:0];
             pass_mb_x <= cmd_mb_x;
             pass_width <= cmd_width;
             pass_all_left <= all_left;
