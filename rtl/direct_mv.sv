@@ -73,40 +73,40 @@ module direct_mv (
     end
 
     // Anchor word
-    logic [10:0] anc_x [4];
-    logic [8:0]  anc_y [4];
-    logic [3:0]  anc_pol;
-    logic        anc_intra;
+    logic [10:0] anchor_x [4];
+    logic [8:0]  anchor_y [4];
+    logic [3:0]  anchor_pol;
+    logic        anchor_intra;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             for (int v = 0; v < 4; v++) begin
-                anc_x[v] <= '0;
-                anc_y[v] <= '0;
+                anchor_x[v] <= '0;
+                anchor_y[v] <= '0;
             end
-            anc_pol <= '0;
-            anc_intra <= 1'b0;
+            anchor_pol <= '0;
+            anchor_intra <= 1'b0;
         end else if (step == STEP_READ) begin
             for (int v = 0; v < 4; v++) begin
-                anc_x[v] <= anc_rd_data[32*v +: 11];
-                anc_y[v] <= anc_rd_data[32*v+11 +: 9];
-                anc_pol[v] <= anc_rd_data[32*v+20];
+                anchor_x[v] <= anc_rd_data[32*v +: 11];
+                anchor_y[v] <= anc_rd_data[32*v+11 +: 9];
+                anchor_pol[v] <= anc_rd_data[32*v+20];
             end
-            anc_intra <= anc_rd_data[127];
+            anchor_intra <= anc_rd_data[127];
         end
     end
 
     // Polarity vote: 3 or 4 of polarity 1 take 1, 2 take field_pol
-    logic [2:0] count_p1;
+    logic [2:0] count_pol1;
     logic       pol_dominant;
     logic       pol_even;
     logic       pol_all;
     logic       pol_opposite;
 
-    assign count_p1 = 3'(anc_pol[0]) + 3'(anc_pol[1]) + 3'(anc_pol[2]) + 3'(anc_pol[3]);
-    assign pol_even = count_p1 == 3'd2;
-    assign pol_all = count_p1 == 3'd0 || count_p1 == 3'd4;
-    assign pol_dominant = anc_intra ? field_pol : (count_p1 >= 3'd3 || (pol_even && field_pol));
+    assign count_pol1 = 3'(anchor_pol[0]) + 3'(anchor_pol[1]) + 3'(anchor_pol[2]) + 3'(anchor_pol[3]);
+    assign pol_even = count_pol1 == 3'd2;
+    assign pol_all = count_pol1 == 3'd0 || count_pol1 == 3'd4;
+    assign pol_dominant = anchor_intra ? field_pol : (count_pol1 >= 3'd3 || (pol_even && field_pol));
     assign pol_opposite = pol_dominant != field_pol;
 
     // Sum, maximum and minimum of the selected components
@@ -115,33 +115,33 @@ module direct_mv (
     logic signed [10:0]  element_value;
     logic                element_selected;
     logic                element_first;
-    logic signed [12:0]  comp_sum;
-    logic signed [10:0]  comp_max;
-    logic signed [10:0]  comp_min;
+    logic signed [12:0]  component_sum;
+    logic signed [10:0]  component_max;
+    logic signed [10:0]  component_min;
 
     assign accumulate = step >= 4'd2 && step <= 4'd9;
     assign element = 3'(step - 4'd2);
-    assign element_value = element[2] ? 11'(signed'(anc_y[element[1:0]])) : signed'(anc_x[element[1:0]]);
-    assign element_selected = anc_pol[element[1:0]] == pol_dominant;
+    assign element_value = element[2] ? 11'(signed'(anchor_y[element[1:0]])) : signed'(anchor_x[element[1:0]]);
+    assign element_selected = anchor_pol[element[1:0]] == pol_dominant;
     assign element_first = element[1:0] == 2'd0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            comp_sum <= '0;
-            comp_max <= '0;
-            comp_min <= '0;
+            component_sum <= '0;
+            component_max <= '0;
+            component_min <= '0;
         end else if (accumulate) begin
             if (element_first) begin
-                comp_sum <= element_selected ? 13'(element_value) : 13'sd0;
-                comp_max <= element_selected ? element_value : -11'sd1024;
-                comp_min <= element_selected ? element_value : 11'sd1023;
+                component_sum <= element_selected ? 13'(element_value) : 13'sd0;
+                component_max <= element_selected ? element_value : -11'sd1024;
+                component_min <= element_selected ? element_value : 11'sd1023;
             end else if (element_selected) begin
-                comp_sum <= comp_sum + 13'(element_value);
-                if (element_value > comp_max) begin
-                    comp_max <= element_value;
+                component_sum <= component_sum + 13'(element_value);
+                if (element_value > component_max) begin
+                    component_max <= element_value;
                 end
-                if (element_value < comp_min) begin
-                    comp_min <= element_value;
+                if (element_value < component_min) begin
+                    component_min <= element_value;
                 end
             end
         end
@@ -152,13 +152,13 @@ module direct_mv (
     logic signed [10:0] median_next;
     logic signed [10:0] median;
 
-    assign inner_sum = comp_sum - 13'(comp_max) - 13'(comp_min);
+    assign inner_sum = component_sum - 13'(component_max) - 13'(component_min);
 
     always_comb begin
-        if (anc_intra) begin
+        if (anchor_intra) begin
             median_next = 11'sd0;
         end else if (pol_even) begin
-            median_next = 11'(comp_sum >>> 1);
+            median_next = 11'(component_sum >>> 1);
         end else if (pol_all) begin
             median_next = 11'(inner_sum >>> 1);
         end else begin
@@ -259,7 +259,7 @@ module direct_mv (
     assign dir_fwd_ey = fwd_ey;
     assign dir_bwd_ey = bwd_ey;
     assign dir_pol = pol_q;
-    assign dir_intra = anc_intra;
+    assign dir_intra = anchor_intra;
     assign dir_valid = valid_q;
     assign dir_out_of_reach = !valid_q;
 

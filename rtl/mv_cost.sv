@@ -25,7 +25,7 @@ module mv_cost (
     output logic [119:0] vcost
 );
 
-    function automatic logic [10:0] magnitude_x(input logic [10:0] v, input logic [10:0] p);
+    function automatic logic [10:0] distance_x(input logic [10:0] v, input logic [10:0] p);
         logic signed [11:0] vs;
         logic signed [11:0] ps;
         vs = 12'(signed'(v));
@@ -33,7 +33,7 @@ module mv_cost (
         return (vs >= ps) ? 11'(vs - ps) : 11'(ps - vs);
     endfunction
 
-    function automatic logic [8:0] magnitude_y(input logic [8:0] v, input logic [8:0] p);
+    function automatic logic [8:0] distance_y(input logic [8:0] v, input logic [8:0] p);
         logic signed [9:0] vs;
         logic signed [9:0] ps;
         vs = 10'(signed'(v));
@@ -69,26 +69,26 @@ module mv_cost (
     end
 
     // Component magnitudes: x and y of F0, F1, B0, B1
-    logic [10:0] mag_x [4];
-    logic [8:0]  mag_y [4];
+    logic [10:0] magnitude_x [4];
+    logic [8:0]  magnitude_y [4];
     logic [7:0]  lambda;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             for (int v = 0; v < 4; v++) begin
-                mag_x[v] <= '0;
-                mag_y[v] <= '0;
+                magnitude_x[v] <= '0;
+                magnitude_y[v] <= '0;
             end
             lambda <= '0;
         end else if (info_valid) begin
-            mag_x[0] <= magnitude_x(info_f0_x, info_pf_x);
-            mag_y[0] <= magnitude_y(info_f0_y, info_pf_y);
-            mag_x[1] <= magnitude_x(info_f1_x, info_pf_x);
-            mag_y[1] <= magnitude_y(info_f1_y, info_pf_y);
-            mag_x[2] <= magnitude_x(info_b0_x, info_pb_x);
-            mag_y[2] <= magnitude_y(info_b0_y, info_pb_y);
-            mag_x[3] <= magnitude_x(info_b1_x, info_pb_x);
-            mag_y[3] <= magnitude_y(info_b1_y, info_pb_y);
+            magnitude_x[0] <= distance_x(info_f0_x, info_pf_x);
+            magnitude_y[0] <= distance_y(info_f0_y, info_pf_y);
+            magnitude_x[1] <= distance_x(info_f1_x, info_pf_x);
+            magnitude_y[1] <= distance_y(info_f1_y, info_pf_y);
+            magnitude_x[2] <= distance_x(info_b0_x, info_pb_x);
+            magnitude_y[2] <= distance_y(info_b0_y, info_pb_y);
+            magnitude_x[3] <= distance_x(info_b1_x, info_pb_x);
+            magnitude_y[3] <= distance_y(info_b1_y, info_pb_y);
             lambda <= info_lambda;
         end
     end
@@ -97,15 +97,15 @@ module mv_cost (
     logic        count_step;
     logic [2:0]  component;
     logic [1:0]  count_vector;
-    logic [10:0] count_mag;
+    logic [10:0] count_magnitude;
     logic [3:0]  count_length;
     logic [4:0]  vector_length [4];
 
     assign count_step = step >= 5'd1 && step <= 5'd8;
     assign component = 3'(step - 5'd1);
     assign count_vector = component[2:1];
-    assign count_mag = component[0] ? 11'(mag_y[count_vector]) : mag_x[count_vector];
-    assign count_length = bit_length(count_mag);
+    assign count_magnitude = component[0] ? 11'(magnitude_y[count_vector]) : magnitude_x[count_vector];
+    assign count_length = bit_length(count_magnitude);
 
     for (genvar v = 0; v < 4; v++) begin : g_vector
         always_ff @(posedge clk) begin

@@ -40,12 +40,12 @@ module ranker (
     localparam logic [3:0] MODE_DIRECT = 4'd8;
 
     // MB information
-    logic [19:0] vec_f0;
-    logic [19:0] vec_f1;
-    logic [19:0] vec_b0;
-    logic [19:0] vec_b1;
-    logic [19:0] vec_dir_fwd;
-    logic [19:0] vec_dir_bwd;
+    logic [19:0] vector_f0;
+    logic [19:0] vector_f1;
+    logic [19:0] vector_b0;
+    logic [19:0] vector_b1;
+    logic [19:0] vector_dir_fwd;
+    logic [19:0] vector_dir_bwd;
     logic [3:0]  clamped;
     logic [6:0]  mb_x;
     logic [6:0]  mb_y;
@@ -58,12 +58,12 @@ module ranker (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            vec_f0 <= '0;
-            vec_f1 <= '0;
-            vec_b0 <= '0;
-            vec_b1 <= '0;
-            vec_dir_fwd <= '0;
-            vec_dir_bwd <= '0;
+            vector_f0 <= '0;
+            vector_f1 <= '0;
+            vector_b0 <= '0;
+            vector_b1 <= '0;
+            vector_dir_fwd <= '0;
+            vector_dir_bwd <= '0;
             clamped <= '0;
             mb_x <= '0;
             mb_y <= '0;
@@ -74,12 +74,12 @@ module ranker (
             dir_valid <= 1'b0;
             dir_out_of_reach <= 1'b0;
         end else if (info_valid) begin
-            vec_f0 <= {info_f0_y, info_f0_x};
-            vec_f1 <= {info_f1_y, info_f1_x};
-            vec_b0 <= {info_b0_y, info_b0_x};
-            vec_b1 <= {info_b1_y, info_b1_x};
-            vec_dir_fwd <= {info_dir_fwd_y, info_dir_fwd_x};
-            vec_dir_bwd <= {info_dir_bwd_y, info_dir_bwd_x};
+            vector_f0 <= {info_f0_y, info_f0_x};
+            vector_f1 <= {info_f1_y, info_f1_x};
+            vector_b0 <= {info_b0_y, info_b0_x};
+            vector_b1 <= {info_b1_y, info_b1_x};
+            vector_dir_fwd <= {info_dir_fwd_y, info_dir_fwd_x};
+            vector_dir_bwd <= {info_dir_bwd_y, info_dir_bwd_x};
             clamped <= info_clamped;
             mb_x <= info_mb_x;
             mb_y <= info_mb_y;
@@ -110,49 +110,49 @@ module ranker (
     // Stage 1: candidate cost
     logic [15:0] visit_sad;
     logic [14:0] visit_vcost;
-    logic        cand_valid;
-    logic [3:0]  cand_mode;
-    logic [16:0] cand_cost;
+    logic        candidate_valid;
+    logic [3:0]  candidate_mode;
+    logic [16:0] candidate_cost;
 
     assign visit_sad = sads[16*visit_mode +: 16];
     assign visit_vcost = visit_mode[3] ? 15'd0 : vcost[15*visit_mode[2:0] +: 15];
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            cand_valid <= 1'b0;
+            candidate_valid <= 1'b0;
         end else begin
-            cand_valid <= visit;
+            candidate_valid <= visit;
         end
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            cand_mode <= '0;
-            cand_cost <= '0;
+            candidate_mode <= '0;
+            candidate_cost <= '0;
         end else if (visit) begin
-            cand_mode <= visit_mode;
-            cand_cost <= 17'(visit_sad) + 17'(visit_vcost);
+            candidate_mode <= visit_mode;
+            candidate_cost <= 17'(visit_sad) + 17'(visit_vcost);
         end
     end
 
     // Stage 2: running minimum, strictly lower cost only
-    logic        cand_scored;
+    logic        candidate_scored;
     logic        take_best;
-    logic [15:0] cand_cost_sat;
+    logic [15:0] candidate_cost_saturated;
     logic [3:0]  best_mode;
     logic [16:0] best_cost;
 
-    assign cand_scored = cand_valid && (cand_mode != MODE_DIRECT || dir_valid);
-    assign take_best = cand_scored && (cand_mode == 4'd0 || cand_cost < best_cost);
-    assign cand_cost_sat = cand_cost[16] ? 16'hFFFF : cand_cost[15:0];
+    assign candidate_scored = candidate_valid && (candidate_mode != MODE_DIRECT || dir_valid);
+    assign take_best = candidate_scored && (candidate_mode == 4'd0 || candidate_cost < best_cost);
+    assign candidate_cost_saturated = candidate_cost[16] ? 16'hFFFF : candidate_cost[15:0];
 
     always_ff @(posedge clk) begin
         if (rst) begin
             best_mode <= '0;
             best_cost <= '0;
         end else if (take_best) begin
-            best_mode <= cand_mode;
-            best_cost <= cand_cost;
+            best_mode <= candidate_mode;
+            best_cost <= candidate_cost;
         end
     end
 
@@ -165,32 +165,32 @@ module ranker (
     always_ff @(posedge clk) begin
         if (rst) begin
             cost_fwd <= '0;
-        end else if (cand_valid && (cand_mode == 4'd0 || (cand_mode == 4'd1 && cand_cost_sat < cost_fwd))) begin
-            cost_fwd <= cand_cost_sat;
+        end else if (candidate_valid && (candidate_mode == 4'd0 || (candidate_mode == 4'd1 && candidate_cost_saturated < cost_fwd))) begin
+            cost_fwd <= candidate_cost_saturated;
         end
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             cost_bwd <= '0;
-        end else if (cand_valid && (cand_mode == 4'd2 || (cand_mode == 4'd3 && cand_cost_sat < cost_bwd))) begin
-            cost_bwd <= cand_cost_sat;
+        end else if (candidate_valid && (candidate_mode == 4'd2 || (candidate_mode == 4'd3 && candidate_cost_saturated < cost_bwd))) begin
+            cost_bwd <= candidate_cost_saturated;
         end
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             cost_avg <= '0;
-        end else if (cand_valid && (cand_mode == 4'd4 || (cand_mode[3:2] == 2'b01 && cand_cost_sat < cost_avg))) begin
-            cost_avg <= cand_cost_sat;
+        end else if (candidate_valid && (candidate_mode == 4'd4 || (candidate_mode[3:2] == 2'b01 && candidate_cost_saturated < cost_avg))) begin
+            cost_avg <= candidate_cost_saturated;
         end
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             cost_direct <= '0;
-        end else if (cand_valid && cand_mode == MODE_DIRECT) begin
-            cost_direct <= dir_valid ? cand_cost_sat : 16'hFFFF;
+        end else if (candidate_valid && candidate_mode == MODE_DIRECT) begin
+            cost_direct <= dir_valid ? candidate_cost_saturated : 16'hFFFF;
         end
     end
 
@@ -198,7 +198,7 @@ module ranker (
         if (rst) begin
             pkt_valid <= 1'b0;
         end else begin
-            pkt_valid <= cand_valid && cand_mode == MODE_DIRECT;
+            pkt_valid <= candidate_valid && candidate_mode == MODE_DIRECT;
         end
     end
 
@@ -206,25 +206,25 @@ module ranker (
     // is sent as zeros
     logic        fwd_used;
     logic        bwd_used;
-    logic [19:0] fwd_vec;
-    logic [19:0] bwd_vec;
+    logic [19:0] fwd_vector;
+    logic [19:0] bwd_vector;
     logic        fwd_pol;
     logic        bwd_pol;
 
     always_comb begin
         fwd_used = 1'b1;
-        fwd_vec = '0;
+        fwd_vector = '0;
         fwd_pol = 1'b0;
         case (best_mode)
             4'd0, 4'd4, 4'd6: begin
-                fwd_vec = vec_f0;
+                fwd_vector = vector_f0;
             end
             4'd1, 4'd5, 4'd7: begin
-                fwd_vec = vec_f1;
+                fwd_vector = vector_f1;
                 fwd_pol = 1'b1;
             end
             MODE_DIRECT: begin
-                fwd_vec = vec_dir_fwd;
+                fwd_vector = vector_dir_fwd;
                 fwd_pol = dir_pol;
             end
             default: begin
@@ -235,18 +235,18 @@ module ranker (
 
     always_comb begin
         bwd_used = 1'b1;
-        bwd_vec = '0;
+        bwd_vector = '0;
         bwd_pol = 1'b0;
         case (best_mode)
             4'd2, 4'd4, 4'd7: begin
-                bwd_vec = vec_b0;
+                bwd_vector = vector_b0;
             end
             4'd3, 4'd5, 4'd6: begin
-                bwd_vec = vec_b1;
+                bwd_vector = vector_b1;
                 bwd_pol = 1'b1;
             end
             MODE_DIRECT: begin
-                bwd_vec = vec_dir_bwd;
+                bwd_vector = vector_dir_bwd;
                 bwd_pol = dir_pol;
             end
             default: begin
@@ -257,9 +257,9 @@ module ranker (
 
     // Result beats
     assign pkt_data[63:0] = {25'd0, mb_y, mb_x, seq_error, field_start, dir_intra, dir_valid, best_cost, best_mode};
-    assign pkt_data[127:64] = {20'd0, bwd_used, fwd_used, bwd_pol, bwd_vec, fwd_pol, fwd_vec};
+    assign pkt_data[127:64] = {20'd0, bwd_used, fwd_used, bwd_pol, bwd_vector, fwd_pol, fwd_vector};
     assign pkt_data[191:128] = {cost_direct, cost_avg, cost_bwd, cost_fwd};
-    assign pkt_data[255:192] = {18'd0, clamped, dir_out_of_reach, dir_pol, vec_dir_bwd, vec_dir_fwd};
+    assign pkt_data[255:192] = {18'd0, clamped, dir_out_of_reach, dir_pol, vector_dir_bwd, vector_dir_fwd};
 
 endmodule
 

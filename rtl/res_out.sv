@@ -20,8 +20,8 @@ module res_out (
     // Queue
     logic [255:0] entry [2];
     logic [1:0]   entry_full;
-    logic         write_ptr;
-    logic         read_ptr;
+    logic         write_entry;
+    logic         read_entry;
     logic [1:0]   read_beat;
 
     // Egress
@@ -37,16 +37,16 @@ module res_out (
     assign move = res_valid && res_ready;
     assign egress_free = !out_valid || move;
 
-    // An empty queue has read_ptr equal to write_ptr and read_beat at 0
+    // An empty queue has read_entry equal to write_entry and read_beat at 0
     assign bypass = pkt_valid && entry_full == 2'b00 && egress_free;
-    assign load = egress_free && entry_full[read_ptr];
+    assign load = egress_free && entry_full[read_entry];
     assign load_last = read_beat == 2'd3;
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
         always_ff @(posedge clk) begin
             if (rst) begin
                 entry[e] <= '0;
-            end else if (pkt_valid && write_ptr == 1'(e)) begin
+            end else if (pkt_valid && write_entry == 1'(e)) begin
                 entry[e] <= pkt_data;
             end
         end
@@ -54,9 +54,9 @@ module res_out (
         always_ff @(posedge clk) begin
             if (rst) begin
                 entry_full[e] <= 1'b0;
-            end else if (pkt_valid && write_ptr == 1'(e)) begin
+            end else if (pkt_valid && write_entry == 1'(e)) begin
                 entry_full[e] <= 1'b1;
-            end else if (load && load_last && read_ptr == 1'(e)) begin
+            end else if (load && load_last && read_entry == 1'(e)) begin
                 entry_full[e] <= 1'b0;
             end
         end
@@ -64,20 +64,20 @@ module res_out (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            write_ptr <= 1'b0;
+            write_entry <= 1'b0;
         end else if (pkt_valid) begin
-            write_ptr <= !write_ptr;
+            write_entry <= !write_entry;
         end
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            read_ptr <= 1'b0;
+            read_entry <= 1'b0;
             read_beat <= '0;
         end else if (bypass) begin
             read_beat <= 2'd1;
         end else if (load) begin
-            read_ptr <= read_ptr ^ load_last;
+            read_entry <= read_entry ^ load_last;
             read_beat <= read_beat + 2'd1;
         end
     end
@@ -98,7 +98,7 @@ module res_out (
         end else if (bypass) begin
             res_data <= pkt_data[63:0];
         end else if (load) begin
-            res_data <= entry[read_ptr][64*read_beat +: 64];
+            res_data <= entry[read_entry][64*read_beat +: 64];
         end
     end
 

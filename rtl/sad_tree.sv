@@ -53,7 +53,7 @@ module sad_tree (
         endcase
     endfunction
 
-    function automatic logic [7:0] abs_diff(input logic [7:0] a, input logic [7:0] b);
+    function automatic logic [7:0] absolute_difference(input logic [7:0] a, input logic [7:0] b);
         return (a >= b) ? (a - b) : (b - a);
     endfunction
 
@@ -98,19 +98,19 @@ module sad_tree (
     // Candidate predictions
     logic [63:0] pb_f0;
     logic [63:0] pb_b0;
-    logic [63:0] cand [LANES];
+    logic [63:0] candidate [LANES];
 
     assign pb_rbeat = s1_beat;
     assign pb_f0 = pb_rdata[63:0];
     assign pb_b0 = pb_rdata[127:64];
 
-    assign cand[0] = s1_f;
-    assign cand[1] = s1_b;
+    assign candidate[0] = s1_f;
+    assign candidate[1] = s1_b;
 
     for (genvar p = 0; p < 8; p++) begin : g_avg
-        assign cand[2][8*p +: 8] = average(s1_f[8*p +: 8], s1_b[8*p +: 8]);
-        assign cand[3][8*p +: 8] = average(pb_f0[8*p +: 8], s1_b[8*p +: 8]);
-        assign cand[4][8*p +: 8] = average(s1_f[8*p +: 8], pb_b0[8*p +: 8]);
+        assign candidate[2][8*p +: 8] = average(s1_f[8*p +: 8], s1_b[8*p +: 8]);
+        assign candidate[3][8*p +: 8] = average(pb_f0[8*p +: 8], s1_b[8*p +: 8]);
+        assign candidate[4][8*p +: 8] = average(s1_f[8*p +: 8], pb_b0[8*p +: 8]);
     end
 
     // Stage 2: candidates meet the source word
@@ -119,7 +119,7 @@ module sad_tree (
     logic             s2_first;
     logic             s2_last;
     logic [63:0]      s2_src;
-    logic [63:0]      s2_cand [LANES];
+    logic [63:0]      s2_candidate [LANES];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -146,9 +146,9 @@ module sad_tree (
     for (genvar l = 0; l < LANES; l++) begin : g_s2
         always_ff @(posedge clk) begin
             if (rst) begin
-                s2_cand[l] <= '0;
+                s2_candidate[l] <= '0;
             end else if (s1_valid && lane_used(s1_pass, l)) begin
-                s2_cand[l] <= cand[l];
+                s2_candidate[l] <= candidate[l];
             end
         end
     end
@@ -181,15 +181,15 @@ module sad_tree (
     end
 
     for (genvar l = 0; l < LANES; l++) begin : g_s3
-        logic [7:0]  diff [8];
+        logic [7:0]  difference [8];
         logic [35:0] pair;
 
         for (genvar p = 0; p < 8; p++) begin : g_pix
-            assign diff[p] = abs_diff(s2_cand[l][8*p +: 8], s2_src[8*p +: 8]);
+            assign difference[p] = absolute_difference(s2_candidate[l][8*p +: 8], s2_src[8*p +: 8]);
         end
 
         for (genvar k = 0; k < 4; k++) begin : g_pair
-            assign pair[9*k +: 9] = {1'b0, diff[2*k]} + {1'b0, diff[2*k+1]};
+            assign pair[9*k +: 9] = {1'b0, difference[2*k]} + {1'b0, difference[2*k+1]};
         end
 
         always_ff @(posedge clk) begin
@@ -243,26 +243,26 @@ module sad_tree (
     end
 
     // Accumulators, loaded by beat 0 of their pass
-    logic [15:0]      acc [MODES];
-    logic [15:0]      acc_next [MODES];
-    logic [MODES-1:0] acc_hit;
+    logic [15:0]      accumulator [MODES];
+    logic [15:0]      accumulator_next [MODES];
+    logic [MODES-1:0] accumulator_hit;
 
     for (genvar m = 0; m < MODES; m++) begin : g_acc
-        assign acc_hit[m] = s4_valid && s4_pass == MODE_PASS[m];
-        assign acc_next[m] = (s4_first ? 16'd0 : acc[m]) + 16'(s4_sum[MODE_LANE[m]]);
+        assign accumulator_hit[m] = s4_valid && s4_pass == MODE_PASS[m];
+        assign accumulator_next[m] = (s4_first ? 16'd0 : accumulator[m]) + 16'(s4_sum[MODE_LANE[m]]);
 
         always_ff @(posedge clk) begin
             if (rst) begin
-                acc[m] <= '0;
-            end else if (acc_hit[m]) begin
-                acc[m] <= acc_next[m];
+                accumulator[m] <= '0;
+            end else if (accumulator_hit[m]) begin
+                accumulator[m] <= accumulator_next[m];
             end
         end
 
         // The direct total is copied with its last beat added
         logic [15:0] sad_final;
 
-        assign sad_final = (MODE_PASS[m] == 2'd3) ? acc_next[m] : acc[m];
+        assign sad_final = (MODE_PASS[m] == 2'd3) ? accumulator_next[m] : accumulator[m];
 
         always_ff @(posedge clk) begin
             if (rst) begin
