@@ -1,0 +1,135 @@
+# Synthesis and layout targets. Every stage is redone when the content of its
+# inputs changes: each has a stamp file holding the hashes of its inputs, and
+# the stamp is rewritten only when that text differs.
+
+FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR ?= $(abspath $(FLOW_MK_DIR)/..)
+include $(PROJECT_DIR)/tools/flow.mk
+
+NUM_CORES ?= 6
+export NUM_CORES
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+BUILD_DIR := $(PROJECT_DIR)/build
+SYNTH_DIR := $(BUILD_DIR)/synth
+FLOW_WORK := $(BUILD_DIR)/flow
+STAMP_DIR := $(BUILD_DIR)/stamps
+RESULTS := $(FLOW_WORK)/results/asap7/tavistock/base
+REPORTS := $(FLOW_WORK)/reports/asap7/tavistock/base
+LOGS := $(FLOW_WORK)/logs/asap7/tavistock/base
+
+TOP := tavistock
+FUNC_SDC := $(PROJECT_DIR)/constraints/tavistock_func.sdc
+SHIFT_SDC := $(PROJECT_DIR)/constraints/tavistock_shift.sdc
+FLOW_CONFIG := $(FLOW_MK_DIR)/config.mk
+
+# sources: every module file in rtl/, unless a list is given
+SYNTH_SOURCES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+MACRO_NAMES := fakeram_256x64 fakeram_256x128 fakeregfile_64x64
+SYNTH_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+    SYNTH_VT_LIST="$(SYNTH_VT_LIST)" \
+    MACRO_LIBS="$(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)" \
+    TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    SC_LEF="$(foreach vt,$(SYNTH_VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)" \
+    ADDITIONAL_LEFS="$(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)" \
+    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE)
+
+# The platform sets its own list, so ours goes on the command line
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4* DFFL* DHL* DLL*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+    NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
+    DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_SCRIPTS := $(sort $(wildcard $(FLOW_MK_DIR)/*.tcl))
+
+# stamp: $(call stamp_rule,NAME,FILES,TEXT)
+define stamp_rule
+$(STAMP_DIR)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan place cts route gds ci-flow check-floorplan FORCE
+FORCE:
+
+# synthesis
+$(eval $(call stamp_rule,synth,$(SYNTH_SOURCES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(PROJECT_DIR)/tools/flow.mk,$(SYNTH_ENV)))
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth.sha
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(SYNTH_SOURCES) > $(SYNTH_DIR)/files.f
+	env $(SYNTH_ENV) $(call synth_run,$(TOP) $(SYNTH_DIR) $(SYNTH_DIR)/files.f $(FUNC_SDC)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@if grep -E '$(SYNTH_UNMATCHED)' $(SYNTH_DIR)/synth.log; then \
+	    echo "synth: a constraint names nothing or fails"; rm -f $@; exit 1; fi
+	python3 $(PROJECT_DIR)/scripts/cell_counts.py $(SYNTH_DIR)/cell_usage.txt > $(SYNTH_DIR)/cell_counts.txt
+	cat $(SYNTH_DIR)/cell_counts.txt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# floorplan: netlist into the stock flow, then floorplan, macros, taps and grid
+$(eval $(call stamp_rule,floorplan,$(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(FLOW_CONFIG) $(FLOW_SCRIPTS),floorplan))
+
+$(RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	@if grep -E '$(PNR_UNMATCHED)' $(LOGS)/1_synth.log; then \
+	    echo "floorplan: a constraint names nothing"; exit 1; fi
+	$(ORFS) do-floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# placement: first placement, scan stitching, timing-driven placement, repair, legalizing
+$(eval $(call stamp_rule,place,$(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(FLOW_SCRIPTS),place))
+
+$(RESULTS)/3_place.odb: $(STAMP_DIR)/place.sha
+	$(ORFS) do-place
+
+place: $(RESULTS)/3_place.odb
+
+# clock tree
+$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb $(FLOW_CONFIG) $(FLOW_SCRIPTS),cts))
+
+$(RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sha
+	$(ORFS) do-cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# routing
+$(eval $(call stamp_rule,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(FLOW_SCRIPTS),route))
+
+$(RESULTS)/5_route.odb: $(STAMP_DIR)/route.sha
+	$(ORFS) do-route
+
+route: $(RESULTS)/5_route.odb
+
+# final database, DEF and GDS
+$(eval $(call stamp_rule,gds,$(RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_SCRIPTS),gds))
+
+$(RESULTS)/6_final.gds: $(STAMP_DIR)/gds.sha
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	mkdir -p $(FLOW_WORK)/final
+	cp $(RESULTS)/6_final.def $(FLOW_WORK)/final/$(TOP).def
+	cp $(RESULTS)/6_final.gds $(FLOW_WORK)/final/$(TOP).gds
+	cp $(RESULTS)/power_sources.toml $(FLOW_WORK)/final/power_sources.toml
+
+gds: $(RESULTS)/6_final.gds
+
+# CI: through placement, then the floorplan and scan targets
+check-floorplan: $(RESULTS)/3_place.odb
+	env CHECK_STAGE=floorplan CHECK_DB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG=$(FLOW_CONFIG) \
+	    $(call pnr_run,$(PROJECT_DIR)/scripts/check_floorplan.tcl)
+	env CHECK_STAGE=place CHECK_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_CONFIG) \
+	    $(call pnr_run,$(PROJECT_DIR)/scripts/check_floorplan.tcl)
+
+ci-flow: check-floorplan

@@ -1,0 +1,4 @@
+# Global route: timing on routed estimates
+estimate_parasitics -global_routing
+puts [format "route: slow corner WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at fast" \
+    [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] [worst_slack -min -scene fast]]

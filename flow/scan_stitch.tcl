@@ -1,0 +1,150 @@
+# Scan chains stitched by location after a first placement
+
+set block [ord::get_db_block]
+set chain_count 16
+set sweeps 3
+
+# A first placement, since the pins were placed with the floorplan
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+if {$unplaced > 0} {
+    global_placement -density [place_density_with_lb_addon]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# scan flops with their places
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+set total [llength $flops]
+if {$total < $chain_count} {
+    error "scan_stitch: only $total scan flops"
+}
+
+proc first_stage {inst} {
+    regexp {sync[^.]*\.stage} [$inst getName]
+}
+
+proc output_net {inst} {
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+        $output connect $net
+    }
+    return $net
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan_stitch: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Sixteen horizontal bands of equal count, each walked as one chain in three
+# sweeps (west to east, back, and west to east again), so that lengths differ
+# by one flop at most
+set flops [lsort -integer -index 2 $flops]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set band [lrange $flops $first $last]
+
+    # sweeps within the band, alternating direction
+    set ordered {}
+    set size [llength $band]
+    for {set sweep 0} {$sweep < $sweeps} {incr sweep} {
+        set part [lrange $band [expr {$sweep * $size / $sweeps}] [expr {($sweep + 1) * $size / $sweeps - 1}]]
+        set part [lsort -integer -index 1 $part]
+        if {$sweep % 2} {
+            set part [lreverse $part]
+        }
+        foreach entry $part {
+            lappend ordered [lindex $entry 0]
+        }
+    }
+
+    # A chain ending on a synchronizer's first stage would put a metastable
+    # value on scan_out, so such a stage moves away from the end
+    set end [expr {[llength $ordered] - 1}]
+    set swap $end
+    while {$swap > 0 && [first_stage [lindex $ordered $swap]]} {
+        incr swap -1
+    }
+    if {$swap != $end} {
+        set moved [lindex $ordered $swap]
+        set ordered [lreplace $ordered $swap $swap]
+        lappend ordered $moved
+    }
+    lappend chains $ordered
+}
+
+# wiring
+set report [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
+set lengths {}
+set chain 0
+foreach ordered $chains {
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $ordered {
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne "NULL"} {
+            $scan_input disconnect
+        }
+        $scan_input connect $previous
+        set enable [$inst findITerm SE]
+        if {[$enable getNet] ne $scan_enable} {
+            error "scan_stitch: [$inst getName] has SE off scan_en"
+        }
+        set previous [output_net $inst]
+    }
+
+    # scan_out leaves its tie and takes the last flop
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set old [$out getNet]
+    if {$old ne "NULL"} {
+        $out disconnect
+        if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+            set driver [[lindex [$old getITerms] 0] getInst]
+            if {[string match "TIE*" [[$driver getMaster] getName]]} {
+                odb::dbInst_destroy $driver
+            }
+            odb::dbNet_destroy $old
+        } elseif {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+    $out connect $previous
+
+    puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] length [llength $ordered]"
+    foreach inst $ordered {
+        puts $report "  [$inst getName]"
+    }
+    lappend lengths [llength $ordered]
+    incr chain
+}
+close $report
+
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts "scan_stitch: $total flops on $chain_count chains, $shortest to $longest long"
+if {$longest > 1.05 * $shortest} {
+    error "scan_stitch: chain lengths differ by more than 5%"
+}
