@@ -8,6 +8,7 @@
 module csr (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     // request from reg_port
     input  wire         req_level,
@@ -85,12 +86,15 @@ module csr (
     logic        bist_refused;
     logic        bist_pass;
     logic [31:0] mb_count;
+    logic        ack_clk;
+    logic        geometry_clk;
+    logic        count_clk;
 
     // parameter set storage, compensation index 0 to 3 is F0, F1, B0, B1
     logic        field_pol [2];
     logic [7:0]  bfraction [2];
     logic [7:0]  lambda [2];
-    logic [3:0]  ic_en [2];
+    logic        ic_en [2][4];
     logic [7:0]  ic_scale [2][4];
     logic [15:0] ic_offset [2][4];
 
@@ -149,23 +153,45 @@ module csr (
     always_ff @(posedge clk) begin
         if (rst) begin
             ack_level <= 1'b0;
-            ack_rdata <= 32'd0;
-            ack_err <= 1'b0;
         end else if (req_rise) begin
             ack_level <= 1'b1;
-            ack_rdata <= read_word;
-            ack_err <= ~mapped;
         end else if (!req_sync) begin
             ack_level <= 1'b0;
         end
     end
 
+    // The gates below are the only load enables of their registers, so each
+    // register loads on every edge that its gate lets through.
+    clock_gate u_cg_ack (
+        .clk     (clk),
+        .en      (req_rise | rst),
+        .test_en (scan_en),
+        .gclk    (ack_clk)
+    );
+
+    always_ff @(posedge ack_clk) begin
+        if (rst) begin
+            ack_rdata <= 32'd0;
+            ack_err <= 1'b0;
+        end else begin
+            ack_rdata <= read_word;
+            ack_err <= ~mapped;
+        end
+    end
+
     // geometry
-    always_ff @(posedge clk) begin
+    clock_gate u_cg_geometry (
+        .clk     (clk),
+        .en      ((write_now & (req_addr == ADDR_GEOMETRY)) | rst),
+        .test_en (scan_en),
+        .gclk    (geometry_clk)
+    );
+
+    always_ff @(posedge geometry_clk) begin
         if (rst) begin
             width_mb <= 7'd120;
             height_mb <= 7'd34;
-        end else if (write_now && req_addr == ADDR_GEOMETRY) begin
+        end else begin
             width_mb <= req_wdata[6:0];
             height_mb <= req_wdata[14:8];
         end
@@ -185,40 +211,81 @@ module csr (
     end
 
     // result packets
-    always_ff @(posedge clk) begin
+    clock_gate u_cg_count (
+        .clk     (clk),
+        .en      (pkt_sent | rst),
+        .test_en (scan_en),
+        .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
         if (rst) begin
             mb_count <= 32'd0;
-        end else if (pkt_sent) begin
+        end else begin
             mb_count <= mb_count + 32'd1;
         end
     end
 
-    // parameter sets
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            for (int s = 0; s < 2; s++) begin
-                field_pol[s] <= 1'b0;
-                bfraction[s] <= 8'd128;
-                lambda[s] <= 8'd4;
-                ic_en[s] <= 4'd0;
-                for (int k = 0; k < 4; k++) begin
-                    ic_scale[s][k] <= 8'd64;
-                    ic_offset[s][k] <= 16'd0;
+    // parameter sets, one gate for each register
+    for (genvar s = 0; s < 2; s++) begin : g_set
+        localparam logic [15:0] BASE = 16'h0100 + 16'(32 * s);
+
+        logic       main_clk;
+        logic       main_field_pol;
+        logic [7:0] main_bfraction;
+        logic [7:0] main_lambda;
+
+        clock_gate u_cg_main (
+            .clk     (clk),
+            .en      ((write_now & (req_addr == BASE)) | rst),
+            .test_en (scan_en),
+            .gclk    (main_clk)
+        );
+
+        always_ff @(posedge main_clk) begin
+            if (rst) begin
+                main_field_pol <= 1'b0;
+                main_bfraction <= 8'd128;
+                main_lambda <= 8'd4;
+            end else begin
+                main_field_pol <= req_wdata[0];
+                main_bfraction <= req_wdata[15:8];
+                main_lambda <= req_wdata[23:16];
+            end
+        end
+
+        assign field_pol[s] = main_field_pol;
+        assign bfraction[s] = main_bfraction;
+        assign lambda[s] = main_lambda;
+
+        for (genvar k = 0; k < 4; k++) begin : g_ic
+            logic        ic_clk;
+            logic        word_en;
+            logic [7:0]  word_scale;
+            logic [15:0] word_offset;
+
+            clock_gate u_cg_ic (
+                .clk     (clk),
+                .en      ((write_now & (req_addr == BASE + 16'(4 * k + 4))) | rst),
+                .test_en (scan_en),
+                .gclk    (ic_clk)
+            );
+
+            always_ff @(posedge ic_clk) begin
+                if (rst) begin
+                    word_en <= 1'b0;
+                    word_scale <= 8'd64;
+                    word_offset <= 16'd0;
+                end else begin
+                    word_en <= req_wdata[0];
+                    word_scale <= req_wdata[15:8];
+                    word_offset <= req_wdata[31:16];
                 end
             end
-        end else if (write_now && req_addr[15:6] == 10'h004) begin
-            if (req_addr[4:0] == 5'h00) begin
-                field_pol[req_addr[5]] <= req_wdata[0];
-                bfraction[req_addr[5]] <= req_wdata[15:8];
-                lambda[req_addr[5]] <= req_wdata[23:16];
-            end
-            for (int k = 0; k < 4; k++) begin
-                if (req_addr[4:0] == 5'(4 * k + 4)) begin
-                    ic_en[req_addr[5]][k] <= req_wdata[0];
-                    ic_scale[req_addr[5]][k] <= req_wdata[15:8];
-                    ic_offset[req_addr[5]][k] <= req_wdata[31:16];
-                end
-            end
+
+            assign ic_en[s][k] = word_en;
+            assign ic_scale[s][k] = word_scale;
+            assign ic_offset[s][k] = word_offset;
         end
     end
 

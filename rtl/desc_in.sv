@@ -4,6 +4,7 @@
 module desc_in (
     input  wire          clk,
     input  wire          rst,
+    input  wire          scan_en,
     input  wire          bist_go,
     input  wire          bist_busy,
 
@@ -53,7 +54,17 @@ module desc_in (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // held fields, loaded on every edge that the gate lets through
+    logic held_clk;
+
+    clock_gate u_cg_held (
+        .clk     (clk),
+        .en      (loading | rst),
+        .test_en (scan_en),
+        .gclk    (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
         if (rst) begin
             f0_x <= '0;
             f0_y <= '0;
@@ -69,7 +80,7 @@ module desc_in (
             pb_y <= '0;
             field_start <= 1'b0;
             param_set <= 1'b0;
-        end else if (loading) begin
+        end else begin
             f0_x <= desc_data[10:0];
             f0_y <= desc_data[19:11];
             f1_x <= desc_data[30:20];

@@ -10,6 +10,7 @@
 module mb_seq (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire         bist_busy,
 
     // geometry and parameter sets
@@ -346,15 +347,11 @@ module mb_seq (
             stage <= 2'd3;
             left <= 6'd0;
             cmd_valid <= 1'b0;
-            cmd_pass <= 2'd0;
             reading3 <= 1'b0;
         end else begin
             stage <= stage_next;
             left <= left_next;
             cmd_valid <= cmd_next;
-            if (cmd_next) begin
-                cmd_pass <= stage_next;
-            end
             if (cmd_valid) begin
                 reading3 <= (cmd_pass == 2'd3);
             end
@@ -407,15 +404,26 @@ module mb_seq (
     logic [6:0]  k;
     logic [6:0]  r;
     logic        row_end;
+    logic        position_clk;
+    logic        reads_clk;
 
     assign row_end = (k >= width_mb - 7'd1);
 
-    always_ff @(posedge clk) begin
+    // The leaf gates in this unit are the only load enables of their
+    // registers, so each register loads on every edge its gate lets through.
+    clock_gate u_cg_position (
+        .clk     (clk),
+        .en      (start_q | bist_busy | rst),
+        .test_en (scan_en),
+        .gclk    (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
         if (rst || bist_busy) begin
             m <= '0;
             k <= '0;
             r <= '0;
-        end else if (start_q) begin
+        end else begin
             m <= m + 16'd1;
             if (row_end) begin
                 k <= '0;
@@ -430,10 +438,17 @@ module mb_seq (
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_cg_reads (
+        .clk     (clk),
+        .en      (last3 | bist_busy | rst),
+        .test_en (scan_en),
+        .gclk    (reads_clk)
+    );
+
+    always_ff @(posedge reads_clk) begin
         if (rst || bist_busy) begin
             mb_reads_done <= '0;
-        end else if (last3) begin
+        end else begin
             mb_reads_done <= mb_reads_done + 16'd1;
         end
     end
@@ -451,8 +466,16 @@ module mb_seq (
     logic        ic_b1_en;
     logic [7:0]  ic_b1_scale;
     logic [15:0] ic_b1_offset;
+    logic        start_clk;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_cg_start (
+        .clk     (clk),
+        .en      (start_q | rst),
+        .test_en (scan_en),
+        .gclk    (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
         if (rst) begin
             mb_x <= '0;
             mb_y <= '0;
@@ -479,7 +502,7 @@ module mb_seq (
             {ic_f1_offset, ic_f1_scale, ic_f1_en} <= '0;
             {ic_b0_offset, ic_b0_scale, ic_b0_en} <= '0;
             {ic_b1_offset, ic_b1_scale, ic_b1_en} <= '0;
-        end else if (start_q) begin
+        end else begin
             mb_x <= k;
             mb_y <= r;
             cmd_slot <= m[2:0];
@@ -515,26 +538,39 @@ module mb_seq (
     // even for an invalid direct candidate, because the pipes and the scorer
     // count on three passes. Its vectors are then clamped for the read only,
     // and the ranker skips the candidate.
-    always_ff @(posedge clk) begin
+    logic command_clk;
+
+    clock_gate u_cg_command (
+        .clk     (clk),
+        .en      (cmd_next | rst),
+        .test_en (scan_en),
+        .gclk    (command_clk)
+    );
+
+    always_ff @(posedge command_clk) begin
         if (rst) begin
+            cmd_pass <= 2'd0;
             cmd_pol <= 1'b0;
             fcmd_vx <= '0;
             fcmd_ey <= '0;
             bcmd_vx <= '0;
             bcmd_ey <= '0;
         end else if (start_q) begin
+            cmd_pass <= 2'd1;
             cmd_pol <= 1'b0;
             fcmd_vx <= clamp_x(desc_f0_x);
             fcmd_ey <= f0_ey_clamped;
             bcmd_vx <= clamp_x(desc_b0_x);
             bcmd_ey <= b0_ey_clamped;
         end else if (load2) begin
+            cmd_pass <= 2'd2;
             cmd_pol <= 1'b1;
             fcmd_vx <= info_f1_x;
             fcmd_ey <= 10'($signed(info_f1_y) + offset_of(1'b1, dir_field_pol));
             bcmd_vx <= info_b1_x;
             bcmd_ey <= 10'($signed(info_b1_y) + offset_of(1'b1, dir_field_pol));
-        end else if (load3) begin
+        end else begin
+            cmd_pass <= 2'd3;
             cmd_pol <= dir_pol;
             fcmd_vx <= clamp_x(dir_fwd_x);
             fcmd_ey <= clamp_ey(dir_fwd_ey);

@@ -9,6 +9,7 @@ module reg_port (
     input  wire         clk,
     input  wire         reg_rst_n,
     input  wire         test_mode,
+    input  wire         scan_en,
 
     // pins
     input  wire         reg_req,
@@ -49,6 +50,11 @@ module reg_port (
     logic       req_seen_low;
     logic       ack_out;
     logic       err_out;
+    logic       request_starts;
+    logic       answer_loads;
+    logic       answer_clears;
+    logic       request_clk;
+    logic       answer_clk;
 
     // reset
     reset_sync u_reset_sync (
@@ -101,25 +107,21 @@ module reg_port (
     end
 
     // handshake
+    assign request_starts = (state == IDLE) & reg_req & req_seen_low & ~core_reset_sync;
+    assign answer_loads = (state == WAIT_ACK) & (ack_sync | core_reset_sync);
+    assign answer_clears = (state == SETTLE) & core_reset_sync;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
             settle_count <= 2'd0;
             req_level <= 1'b0;
-            req_we <= 1'b0;
-            req_addr <= 16'd0;
-            req_wdata <= 32'd0;
-            reg_rdata <= 32'd0;
             ack_out <= 1'b0;
-            err_out <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
-                    if (reg_req && req_seen_low && !core_reset_sync) begin
+                    if (request_starts) begin
                         req_level <= 1'b1;
-                        req_we <= reg_we;
-                        req_addr <= reg_addr;
-                        req_wdata <= reg_wdata;
                         state <= WAIT_ACK;
                     end
                 end
@@ -129,9 +131,7 @@ module reg_port (
                 // turns the answer into an error, which relies on the core
                 // reset lasting longer than the three SETTLE cycles.
                 WAIT_ACK: begin
-                    if (ack_sync || core_reset_sync) begin
-                        reg_rdata <= ack_rdata;
-                        err_out <= ack_err;
+                    if (answer_loads) begin
                         settle_count <= 2'd2;
                         state <= SETTLE;
                     end
@@ -140,10 +140,6 @@ module reg_port (
                 // A core reset that cleared the access just after the
                 // acknowledge reaches core_reset_sync within these cycles
                 SETTLE: begin
-                    if (core_reset_sync) begin
-                        reg_rdata <= 32'd0;
-                        err_out <= 1'b1;
-                    end
                     if (settle_count == 2'd0) begin
                         ack_out <= 1'b1;
                         state <= RESPOND;
@@ -170,6 +166,47 @@ module reg_port (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // Request fields and answer, each behind a gate that is their only load
+    // enable. The gates run on this port's clock, which is clk in test_mode.
+    clock_gate u_cg_request (
+        .clk     (clk),
+        .en      (request_starts | rst),
+        .test_en (scan_en),
+        .gclk    (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+        if (rst) begin
+            req_we <= 1'b0;
+            req_addr <= 16'd0;
+            req_wdata <= 32'd0;
+        end else begin
+            req_we <= reg_we;
+            req_addr <= reg_addr;
+            req_wdata <= reg_wdata;
+        end
+    end
+
+    clock_gate u_cg_answer (
+        .clk     (clk),
+        .en      (answer_loads | answer_clears | rst),
+        .test_en (scan_en),
+        .gclk    (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk) begin
+        if (rst) begin
+            reg_rdata <= 32'd0;
+            err_out <= 1'b0;
+        end else if (answer_clears) begin
+            reg_rdata <= 32'd0;
+            err_out <= 1'b1;
+        end else begin
+            reg_rdata <= ack_rdata;
+            err_out <= ack_err;
         end
     end
 

@@ -521,6 +521,7 @@ module tavistock #(
         .clk           (reg_clock),
         .reg_rst_n     (reg_rst_n),
         .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .reg_req       (reg_req),
         .reg_we        (reg_we),
         .reg_addr      (reg_addr),
@@ -541,6 +542,7 @@ module tavistock #(
     csr u_csr (
         .clk               (clk),
         .rst               (rst),
+        .scan_en           (scan_en),
         .req_level         (req_level),
         .req_we            (req_we),
         .req_addr          (req_addr),
@@ -611,6 +613,7 @@ module tavistock #(
     desc_in u_desc_in (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (scan_en),
         .bist_go     (bist_go),
         .bist_busy   (bist_busy),
         .desc_valid  (desc_valid),
@@ -701,6 +704,7 @@ module tavistock #(
     mb_seq u_seq (
         .clk               (clk),
         .rst               (rst),
+        .scan_en           (scan_en),
         .bist_busy         (bist_busy),
         .width_mb          (width_mb),
         .height_mb         (height_mb),
