@@ -8,7 +8,22 @@ module clock_mux (
     output wire clk_out
 );
 
-    assign clk_out = sel ? clk1 : clk0;
+    logic sel_n;
+
+    // Kit cells, so that synthesis cannot fold the select into other logic
+    // and leave a path from the unselected clock
+    INVx1_ASAP7_75t_R u_select_inverter (
+        .A (sel),
+        .Y (sel_n)
+    );
+
+    AO22x2_ASAP7_75t_R u_select (
+        .A1 (sel),
+        .A2 (clk1),
+        .B1 (sel_n),
+        .B2 (clk0),
+        .Y  (clk_out)
+    );
 
 endmodule
 
