@@ -319,7 +319,11 @@ Four beats per MB, beat 0 first, in descriptor order. Unused bits are 0.
      - F0, F1, B0, B1 (bit 42 upwards) were clamped to the window reach
 
 Vectors of the best mode in beat 1 are the clamped ones that were scored. For
-the direct mode they are the direct vectors with ``dir_pol`` as polarity.
+the direct mode they are the direct vectors with ``dir_pol`` as polarity. A
+direction that the best mode does not use is sent as zeros (vector, polarity
+and its ``_used`` bit). A direct vector that does not fit its field (an anchor
+vector of -1024 at ``bfraction`` 0 gives a backward vector of +1024) carries its
+low bits; such a vector is always out of reach.
 
 Register port
 -------------
@@ -331,9 +335,16 @@ The requester sets ``reg_addr``, ``reg_we`` and ``reg_wdata`` and then raises
 raised once ``reg_ack`` is low. Inputs are sampled on the rising edge of
 ``reg_clk`` and outputs change only there.
 
-``reg_err`` is 1 for an address that no register holds, and for any access
-that was open while the core was in reset (see Resets). An access with
-``reg_err`` set changes no register. Reads of write-only fields return 0.
+``reg_err`` is 1 for an address that no register holds (all 16 bits must
+match a register's address), and for an access that was under way when the
+core reset asserted (see Resets). An access with ``reg_err`` set changes no
+register. Reserved bits and write-only fields read 0, and a write to a
+read-only register is ignored without an error. A write returns the
+register's previous value in ``reg_rdata``.
+
+One access takes at least eleven ``reg_clk`` cycles: ``reg_ack`` rises six
+edges after the edge that samples ``reg_req`` high, and falls three edges after
+the edge that samples it low.
 
 .. list-table::
    :header-rows: 1
@@ -406,8 +417,9 @@ Writing 1 to ``CONTROL.bist_start`` starts memory BIST if the block is idle
 every fill stream at a column, MB or word boundary. Otherwise the start is
 refused: ``bist_refused`` is set and nothing else changes. An accepted start
 clears ``bist_done``, ``bist_pass``, ``bist_refused`` and ``BIST_FAIL`` and sets
-``bist_busy``. BIST runs March C- over all eleven macros at once and takes
-2,570 cycles. At the end ``bist_busy`` clears, ``bist_done`` sets and
+``bist_busy``. BIST runs March C- over all eleven macros at once, and
+``bist_busy`` is high for exactly 2,561 cycles (2,560 accesses and a last
+compare). At the end ``bist_busy`` clears, ``bist_done`` sets and
 ``bist_pass`` is 1 if no macro failed.
 
 While BIST runs every stream's ``_ready`` and ``res_valid`` are 0. Afterwards
@@ -476,11 +488,14 @@ Where requests meet
      - not accepted (``_ready`` low)
    * - register access during BIST
      - served normally
-   * - request open when ``rst_n`` asserts
-     - completes with ``reg_err`` = 1 and no register change; a read
-       returns 0
+   * - request under way when ``rst_n`` asserts
+     - completes with ``reg_err`` = 1, no register change and read data 0,
+       if the reset asserts before ``reg_port`` takes the acknowledge (three
+       ``reg_clk`` cycles before ``reg_ack`` rises). In those last three
+       cycles ``reg_err`` may be 0 or 1; the access was done and the reset
+       then clears the register as any other.
    * - request raised while the core is in reset
-     - not acknowledged until the core is out of reset, then served
+     - not acknowledged until the core is out of reset, then served normally
    * - request open when ``reg_rst_n`` asserts
      - a write may take effect, at most once; ``reg_ack`` drops. The
        requester must drop ``reg_req`` while ``reg_rst_n`` is low: a request

@@ -243,8 +243,8 @@ start once columns up to ``min(m+3, m-k+width_mb-1)`` are complete. At the
 steady state column ``m+4`` fills during MB ``m``: polarity 1 during pass 1,
 which reads polarity 0, and polarity 0 during pass 2. The last four MBs of a
 row fill the next row's first four columns, so a row starts with no bubble. At
-half the fill rate a column needs 128 cycles and the MB period stretches to
-about that of the fill.
+half the fill rate a held beat often waits for a whole pass of its polarity,
+and the MB period stretches to about 184 cycles (the bench's ``stalls`` run).
 
 A fill beat meets a read only on a polarity that the current pass reads; the
 read wins, and ``win_fill`` holds the beat in a one-entry register with
@@ -279,7 +279,7 @@ hold, so that the MB's first read follows within three cycles of the
 handshake:
 
 - the buffer in ``desc_in`` is empty;
-- the current MB, if any, has begun its pass 3 reads;
+- the current MB, if any, is in the last three read cycles of pass 3;
 - the source MB ``m`` is complete;
 - window columns up to ``min(m+3, m-k+width_mb-1)`` are complete in both
   directions;
@@ -363,9 +363,16 @@ register enables.
      - BIST runs
 
 ``desc_in``, ``mb_seq``, ``csr`` and ``reg_port`` are not behind a root gate.
-A stream's ``_ready`` is the AND of its unit's condition and the registered
-enable of its gate from the previous cycle, so no beat is taken while the
-unit's clock is stopped.
+A stream's ``_ready`` is the AND of its unit's condition and the enable that
+gates the coming clock edge (a register set in the previous cycle), so no
+beat is taken while the unit's clock is stopped.
+
+Further gates are instantiated by hand in the units on the free clock, in
+front of registers that load only on an enable: the parameter sets, geometry,
+acknowledge data and counter of ``csr``, the held descriptor of ``desc_in``,
+the MB fields, commands and position of ``mb_seq``, and the request and answer
+registers of ``reg_port``. Each enable is the load condition ORed with the
+reset. With them 99.6% of the flops are behind a gate.
 
 Memory BIST
 -----------
@@ -374,4 +381,5 @@ Memory BIST
 write 1 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write 0
 down, read 0 down, each over 256 addresses (64 for ``u_src``, which sees only
 addresses below 64). Each wrapper compares its read data, one cycle later,
-with the expected word and sets its own sticky fail bit.
+with the expected word and sets its own sticky fail bit. That is 2,560 access
+cycles and a last compare, 2,561 cycles in all.

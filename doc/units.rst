@@ -3,7 +3,9 @@ Tavistock-MD unit interfaces
 
 The units talk through the signals below. Every unit has ``clk``, its own
 clock (a root-gated clock where the specification's clock gating table says
-so) and ``rst``, the core reset, synchronous and active high. Progress counts
+so) and ``rst``, the core reset, synchronous and active high. The units with
+leaf clock gates of their own (``csr``, ``desc_in``, ``mb_seq`` and
+``reg_port``) also take ``scan_en``, which opens those gates in shift. Progress counts
 that pass between units are 16 bits wide, start at 0 after reset or BIST and
 wrap; a unit compares two counts by their 16-bit difference. A "pulse" is high
 for exactly one cycle. Vectors are two's complement quarter pixels, 11 bits
@@ -170,6 +172,10 @@ anchor_store
    * - ``words_done[15:0]``
      - out
      - anchor words stored
+   * - ``fill_room``
+     - out
+     - a word could be written now; ``mb_seq`` opens the ``direct`` gate
+       only when this and ``anc_valid`` are both high
    * - ``{a0,a1}_ce``, ``_we``, ``_addr[7:0]``, ``_wdata[127:0]``, ``_rdata[127:0]``
      - out, in
      - the two anchor wrappers
@@ -320,7 +326,11 @@ csr and reg_port
      - acknowledge level and its held fields (``clk`` flops)
    * - ``core_in_reset``
      - top to ``reg_port``
-     - the core reset, a ``clk`` flop, synchronized in ``reg_port``
+     - the core reset, synchronized in ``reg_port``
+   * - ``reg_rst_n``, ``test_mode``
+     - top to ``reg_port``
+     - the register port's reset pin; ``reg_port`` holds its own
+       ``reset_sync`` and two further reset flops
    * - ``idle``, ``bist_busy``, ``bist_done``, ``bist_fail[10:0]``, ``pkt_sent``
      - in to ``csr``
      - status
@@ -339,7 +349,8 @@ mbist and the wrappers
 copied to every data bit), ``bist_check`` and ``bist_expect`` (compare the
 read data of the previous cycle with ``bist_expect`` on every bit),
 ``bist_clear``. Each wrapper returns ``bist_fail``, a sticky bit on the
-``bist`` clock. The two-port wrapper ignores addresses of 64 and above. In
+``bist`` clock, and has an ``rst`` input for it. ``mbist`` takes the eleven
+fail bits as ``macro_fail[10:0]`` and returns them as ``fail[10:0]``. The two-port wrapper ignores addresses of 64 and above. In
 ``bist_mode`` a wrapper ignores its functional port.
 
 .. list-table::
