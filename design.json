@@ -78,7 +78,7 @@
       "+test=regs",
       "+test=mbist",
       "+test=mbist +stuck_macro=u_anchor_1",
-      "+test=mbist +stuck_macro=u_src",
+      "+test=mbist +stuck_macro=u_",
       "+test=resets"
     ]
   },

@@ -19,10 +19,10 @@ declare -A runs=(
     [regs]="+test=regs"
     [mbist]="+test=mbist"
     [mbist_anchor]="+test=mbist +stuck_macro=u_anchor_1"
-    [mbist_src]="+test=mbist +stuck_macro=u_src"
+    [mbist_all]="+test=mbist +stuck_macro=u_"
     [resets]="+test=resets"
 )
-order=(workload quarter idle latency stalls edges direct regs mbist mbist_anchor mbist_src resets)
+order=(workload quarter idle latency stalls edges direct regs mbist mbist_anchor mbist_all resets)
 if [ $# -gt 0 ]; then
     order=("$@")
 fi
