@@ -444,12 +444,15 @@ Resets
      - Clears all core state: counters, queues, the held descriptor, MBs in
        flight, BIST and the registers of ``csr``. Every stream's ``_ready``
        and ``res_valid`` go low within two ``clk`` edges of the assertion and
-       stay low until the third ``clk`` edge after the release. The register
-       port keeps running.
+       stay low until the fourth ``clk`` edge after the release. A beat that
+       moves at the first of those two edges is lost with the rest, so a
+       source restarts its stream only after them. The register port keeps
+       running.
    * - ``reg_rst_n``
      - 60 ns
-     - Clears ``reg_port`` only. ``reg_ack`` and ``reg_err`` go low at once.
-       The core and its registers keep running.
+     - Clears ``reg_port`` only. ``reg_ack`` and ``reg_err`` go low at the
+       first ``reg_clk`` edge after the assertion, and no new access starts
+       from that edge on. The core and its registers keep running.
 
 Both minimum times include five ``reg_clk`` periods, so that the core's reset
 state is seen in the ``reg_clk`` domain and the synchronizers of both
@@ -502,5 +505,5 @@ Where requests meet
        still high after the release is ignored until ``reg_req`` has been
        seen low.
    * - stream beat in the cycle of a reset release
-     - not accepted; ``_ready`` rises three edges after the release at the
+     - not accepted; ``_ready`` rises four edges after the release at the
        earliest

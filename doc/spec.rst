@@ -311,11 +311,17 @@ the request began. After ``reg_rst_n`` the port ignores a request until it has
 sampled ``reg_req`` low. The register port's own reset is released through
 ``reset_sync`` and then passes two more ``reg_clk`` flops without asynchronous
 clear, so that its assertion reaches every flop of ``reg_port`` in the same
-cycle; ``reg_ack`` and ``reg_err`` are also held low directly by the
-synchronizer's output.
+cycle; ``reg_ack`` and ``reg_err`` are also held low by the synchronizer's
+output flop, and no access starts once that flop shows the reset.
 
-Each reset is asserted asynchronously and released through its own
-``reset_sync``; every functional flop has a synchronous reset. While ``rst_n``
+Each reset is asserted asynchronously at its pin and released through its
+own ``reset_sync``, whose two flops clear at once and set one after the other
+on the clock. A third, plain flop after them drives the reset tree, so every
+register sees the assertion at the same clock edge and no path runs from a
+reset pin to a register's data or to an output. Every functional flop has a
+synchronous reset. The extra flop also lets synthesis turn register enables
+into clock gates, which it refuses where a reset comes from an asynchronous
+clear. While ``rst_n``
 is asserted every root clock gate is forced open, so every flop sees its
 reset. In ``test_mode`` the reset synchronizers are bypassed, ``reg_port`` is
 clocked from ``clk`` through ``clock_mux``, and ``scan_en`` opens every clock

@@ -107,7 +107,9 @@ module reg_port (
     end
 
     // handshake
-    assign request_starts = (state == IDLE) & reg_req & req_seen_low & ~core_reset_sync;
+    // No access starts once the reset is seen, so a request that rises as the
+    // reset arrives cannot run in the cycles before the reset reaches the port.
+    assign request_starts = (state == IDLE) & reg_req & req_seen_low & ~core_reset_sync & rst_n_sync;
     assign answer_loads = (state == WAIT_ACK) & (ack_sync | core_reset_sync);
     assign answer_clears = (state == SETTLE) & core_reset_sync;
 

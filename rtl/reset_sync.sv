@@ -10,6 +10,7 @@ module reset_sync (
 
     logic stage;
     logic held_n;
+    logic released_n;
 
     always_ff @(posedge clk or negedge rst_n_in) begin
         if (!rst_n_in) begin
@@ -21,8 +22,15 @@ module reset_sync (
         end
     end
 
-    // Scan controls the reset directly, so both flops stay off the chains
-    assign rst_n_out = test_mode ? rst_n_in : held_n;
+    // A plain flop drives the reset tree, so every flop sees the assertion in
+    // the same cycle and no path runs from the pin to a register's data. In
+    // test mode the pin reaches it directly and the two flops above, which
+    // stay off the chains, are bypassed.
+    always_ff @(posedge clk) begin
+        released_n <= test_mode ? rst_n_in : held_n;
+    end
+
+    assign rst_n_out = released_n;
 
 endmodule
 
