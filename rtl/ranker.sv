@@ -114,7 +114,9 @@ module ranker (
     logic [3:0]  candidate_mode;
     logic [16:0] candidate_cost;
 
-    assign visit_sad = sads[16*visit_mode +: 16];
+    // Modes 9 to 15 never occur; they read the direct SAD, so no index runs
+    // past the end of the bus
+    assign visit_sad = visit_mode[3] ? sads[16*8 +: 16] : sads[16*visit_mode[2:0] +: 16];
     assign visit_vcost = visit_mode[3] ? 15'd0 : vcost[15*visit_mode[2:0] +: 15];
 
     always_ff @(posedge clk) begin
