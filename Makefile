@@ -12,7 +12,7 @@ PLACED_DIR := $(FLOW_WORK)/placed
 include tools/equivalence.mk
 -include scripts/checks.mk
 
-.PHONY: bench check-function placed early ci signoff
+.PHONY: bench check-function placed early ci views signoff
 
 # testbench, every run
 bench:
@@ -48,8 +48,53 @@ ci:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-function
 
+# Hand-off views of the final block for chip integration
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_CORNERS := SS TT FF
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef _func.sdc _shift.sdc $(VIEWS_CORNERS:%=_%.lib))
+VIEWS_MODEL_SDC := $(VIEWS_WORK)/$(TOP)_func_model.sdc
+STA_EXE ?= sta
+
+# Liberty of one corner: every flavour, and the memories' typical view
+views_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+        AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+        SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) \
+    $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# one session of the views script: $(call views_step,STEP,CORNER,SDC)
+views_step = env -u FLOW_SCAN_FREE VIEWS_STEP=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(2))" \
+    VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_SDC=$(3) VIEWS_SPEF=$(RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) \
+    $(call pnr_run,$(PROJECT_DIR)/scripts/views.tcl) > $(VIEWS_WORK)/$(1)_$(2).log 2>&1 \
+    || { tail -20 $(VIEWS_WORK)/$(1)_$(2).log; rm -f $(VIEWS); exit 1; }
+
+# The timing models leave out the driving cell, which would otherwise be
+# counted into every arc, so they take a copy of the functional SDC without
+# it. Each corner has a session of its own, so that no model can take
+# another corner's delays.
+$(VIEWS) &: $(RESULTS)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_DIR)/scripts/views.tcl
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_WORK) $(VIEWS_DIR)/reports
+	sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_MODEL_SDC)
+	@if grep -n 'set_driving_cell' $(VIEWS_MODEL_SDC); then \
+	    echo "views: a driving cell is left in $(VIEWS_MODEL_SDC)"; exit 1; fi
+	$(call views_step,abstract,SS,$(FUNC_SDC))
+	$(call views_step,shift,SS,$(SHIFT_SDC))
+	$(call views_step,model,SS,$(VIEWS_MODEL_SDC))
+	$(call views_step,model,TT,$(VIEWS_MODEL_SDC))
+	$(call views_step,model,FF,$(VIEWS_MODEL_SDC))
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
+	cp $(RESULTS)/power_sources.toml $(VIEWS_DIR)/power_sources.toml
+
+views: $(VIEWS)
+	env VIEWS_DIR=$(VIEWS_DIR) VIEWS_TOP=$(TOP) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_DEF=$(RESULTS)/6_final.def \
+	    $(STA_EXE) -no_init -exit $(PROJECT_DIR)/scripts/check_views.tcl
+
 # whole sign-off from a clean checkout
 signoff:
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory views
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory own-checks
