@@ -1,6 +1,7 @@
-// Two-state models of the kit's flip-flops and clock gates for netlist simulation in Verilator
-// The kit's own models need UDP tables and timing checks, which Verilator lacks.
-// Latch cells (DHL, DLL) have no model here, so a netlist holding one fails to build.
+// Models of the kit's flip-flops and clock gates for netlist simulation in Verilator
+// The kit's own models are built on UDP tables, which Verilator cannot read.
+// Latch cells (DHL, DLL) have no model here, so a netlist that holds one fails
+// to build.
 `timescale 1ns/1ps
 
 // Rising-edge flops
