@@ -55,9 +55,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_false_path -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# For the same reason the resets would reach the outputs through the
-# synchronizers' test bypass, which test_mode holds shut
-set_false_path -from [get_ports {rst_n reg_rst_n}] -to [all_outputs]
+# Synthesis keeps the multiplexer of every enable that an exception's start
+# point reaches, and the core reset flop reaches them all, so its crossing
+# bound into reg_clk would leave no leaf gate. The crossing is false here
+# anyway, so the bound is dropped for synthesis alone.
+unset_path_exceptions -from [get_cells u_rst_sync.released_n*] -to [get_clocks reg_clk]
+unset_path_exceptions -hold -from [get_cells u_rst_sync.released_n*] -to [get_clocks reg_clk]
 
 file mkdir $out_dir
 synthesize -stages [file join $out_dir stages]
