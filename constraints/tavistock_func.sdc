@@ -12,10 +12,6 @@ set_clock_uncertainty -hold 10 [get_clocks reg_clk]
 # Test controls held off
 set_case_analysis 0 [get_ports test_mode]
 
-# The register port's clock select is built of gates that the timer also
-# passes clk through while test_mode is 0, so clk is stopped at reg_port.
-set_sense -type clock -stop_propagation -clocks [get_clocks clk] [get_pins u_reg_port.*/CLK]
-
 # The layout flow leaves scan_en free (FLOW_SCAN_FREE) so that the shift
 # paths get hold repair. Sign-off and synthesis hold it at 0.
 if {![info exists ::env(FLOW_SCAN_FREE)] || !$::env(FLOW_SCAN_FREE)} {
@@ -66,26 +62,33 @@ set_output_delay {*}$register_clock -max 5000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
 # Asynchronous resets
-# The core reset is asserted without a clock and released through its own
-# synchronizer, so only a bound of one core period is kept from the pin.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_rst_sync.*]
+set reset_stages [get_cells {u_rst_sync.stage* u_rst_sync.held_n*}]
+# The core reset is asserted without a clock and released through the two
+# stages of its synchronizer, so only a bound of one core period is kept from
+# the pin to their clears. The flop after them is an ordinary register.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_stages
 # Its release is made safe by the synchronizer, not by a removal check
-set_false_path -hold -from [get_ports rst_n] -to [get_cells u_rst_sync.*]
+set_false_path -hold -from [get_ports rst_n] -to $reset_stages
 
 # The register port's reset keeps the register port's 5 ns budget, and its
 # recovery at the synchronizer is timed on reg_clk
 set_input_delay {*}$register_clock -max 5000 [get_ports reg_rst_n]
 set_input_delay {*}$register_clock -min 0 [get_ports reg_rst_n]
-# Its release is made safe by the synchronizer, not by a removal check
-set_false_path -hold -from [get_ports reg_rst_n] -to [get_cells u_reg_port.u_reset_sync.*]
-# reg_ack and reg_err fall as soon as reg_rst_n asserts, through the
-# synchronizer's clear, and the host reads them only after the minimum reset
-# time, so this pin-to-pin path has no cycle to meet
-set_false_path -from [get_ports reg_rst_n] -to [get_ports {reg_ack reg_err}]
+set register_reset_stages [get_cells {u_reg_port.u_reset_sync.stage* u_reg_port.u_reset_sync.held_n*}]
+# The port reset's release at its synchronizer is made safe by the two stages
+set_false_path -hold -from [get_ports reg_rst_n] -to $register_reset_stages
 
-# Scan ports carry no traffic here but keep the core budget
-set_input_delay {*}$core_clock -max 450 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+# Scan ports carry no traffic here but keep the core budget. The last chain
+# starts on the register port's flops, so its scan_in is timed on reg_clk.
+set core_scan_inputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+}
+set register_scan_input [get_ports {scan_in[15]}]
+set_input_delay {*}$core_clock -max 450 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_input_delay {*}$register_clock -max 450 $register_scan_input
+set_input_delay {*}$register_clock -min 0 $register_scan_input
 set_output_delay {*}$core_clock -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
@@ -99,22 +102,22 @@ if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)} {
 }
 
 # Register handshake between reg_clk and clk
+set request_side [get_cells {u_reg_port.req_level* u_reg_port.req_we* u_reg_port.req_addr* u_reg_port.req_wdata*}]
 # The request and acknowledge are levels that reach the other clock through a
 # two-flop synchronizer, and the fields beside them are held until the level
 # is seen, so each crossing keeps one core period as its bound.
-set request_side [get_cells {u_reg_port.req_level* u_reg_port.req_we* u_reg_port.req_addr* u_reg_port.req_wdata*}]
 set_max_delay 1000 -ignore_clock_latency -from $request_side -to [get_clocks clk]
-# No hold relation exists between the two clocks on this crossing
+# The level meets a synchronizer and the fields are read only after it, so no hold
 set_false_path -hold -from $request_side -to [get_clocks clk]
 
-# The acknowledge level and the held read data and error, back to reg_clk
 set acknowledge_side [get_cells {u_csr.ack_level* u_csr.ack_rdata* u_csr.ack_err*}]
+# The acknowledge level and the held read data and error, back to reg_clk
 set_max_delay 1000 -ignore_clock_latency -from $acknowledge_side -to [get_clocks reg_clk]
-# No hold relation exists between the two clocks on this crossing
+# The acknowledge meets a synchronizer and the data are read only after it
 set_false_path -hold -from $acknowledge_side -to [get_clocks reg_clk]
 
+set core_reset_state [get_cells {u_rst_sync.released_n*}]
 # The core reset state reaches reg_port through its own synchronizer
-set core_reset_state [get_cells {u_rst_sync.held_n*}]
 set_max_delay 1000 -ignore_clock_latency -from $core_reset_state -to [get_clocks reg_clk]
-# No hold relation exists between the two clocks on this crossing
+# The reset level is sampled by a two-flop synchronizer, so no hold applies
 set_false_path -hold -from $core_reset_state -to [get_clocks reg_clk]

@@ -13,6 +13,10 @@ set_case_analysis 1 [get_ports test_mode]
 # holds reg_clk low, so reg_clk carries no clock in this mode
 set_case_analysis 0 [get_ports reg_clk]
 
+# The tester holds both resets released while it shifts, so the chains are
+# never cleared on the way and no recovery or removal check applies here
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
+
 # Slow corner with on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -34,7 +38,7 @@ set core_clock [at_mean_arrival clk]
 
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-    if {[get_name $port] ni {scan_en test_mode reg_clk}} {
+    if {[get_name $port] ni {scan_en test_mode reg_clk rst_n reg_rst_n}} {
         lappend inputs $port
     }
 }

@@ -389,3 +389,63 @@ down, read 0 down, each over 256 addresses (64 for ``u_src``, which sees only
 addresses below 64). Each wrapper compares its read data, one cycle later,
 with the expected word and sets its own sticky fail bit. That is 2,560 access
 cycles and a last compare, 2,561 cycles in all.
+
+Floorplan and clocking
+----------------------
+
+The first scan netlist with inferred leaf gates has about 51,900 cells. Its
+cells, taps and macros cover about 18,140 um2, of which the eleven macros
+take 8,661 um2, so 54% starting utilization gives a core of 33,580 um2:
+224.5 x 149.6 um at 1.5:1 (4,157 sites by 554 rows), inside a die of
+226.6 x 151.7 um. The long edges face north and south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - north edge, from x = 31 um
+     - forward windows p0 even (MY), p0 odd (R0), p1 even (MY), p1 odd (R0);
+       each pair's pin edges face a 10 um channel, and the pairs stand back
+       to back 1 um apart
+   * - south edge, same x
+     - backward windows, the same order mirrored in y
+   * - band between the rows
+     - both pipes, the sequencer and the descriptor input at the west end,
+       the scorer and ranker toward the east
+   * - south edge, x = 156 um
+     - ``u_src``, pins west toward the scorer
+   * - north-east corner
+     - ``u_anchor_1`` (MY) and ``u_anchor_0`` (R0), pins facing a shared
+       10 um channel that opens south
+   * - west edge
+     - ``fwin_``, ``desc_``, ``anc_``, ``src_``, ``bwin_`` from north to south,
+       ``clk`` and ``rst_n`` at mid-height, on M4
+   * - east edge
+     - ``res_`` and ``scan_out``; north edge: ``reg_`` on M5
+
+The read wires from each window row to its pipe stay under 60 um, because a
+pipe sits directly inside the row it reads. Every macro has a 1 um hard
+keep-out. Signals route on M1 to M7.
+
+The supply grid has M1 and M2 rails, M5 straps every 5.4 um (every 1.08 um
+over the macros, reaching their M4 supply pins), M6 straps every 5.4 um, M7
+straps every 5.4 um and a full-core mesh of 2.0 um M8 and M9 straps every
+6.0 um. Fifteen bumps stand on a 50 um checkerboard, VDD and VSS alternating,
+in rows at the centre and 50 um either side, so the outer rows lie over the
+window rows. Each bump feeds every strap of its net under its 16 um pad. At
+119 mW (1.25 times the workload's measured power is within the same limit)
+the mesh and the stack down to the macros were derived to drop about 1.55%
+on VDD against the 2.4% limit; the derivation and the study behind the
+strap widths are in the run records.
+
+The clock enters at mid-height on the west edge. The eight root gates stand
+in a column beside the clock pin, and the tree builder balances the gated
+subtrees, the free registers and the macros' clock pins on one tree, with
+clock wires estimated on M5. In the routed layout the clock reaches the
+registers 312 to 400 ps after the pin at the slow corner, with 31 ps of skew
+and the port registers within 16 ps of their mean. The register clock has
+its own tree behind the clock select. In the flow the scan shift mode is
+loaded beside the functional one from the clock tree on, so hold repair
+covers both. The register port's 96 flops lead chain 15, so that a shift
+from them into the earlier-clocked core flops is safe for hold.

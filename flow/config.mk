@@ -22,16 +22,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # The fake memories ship no layout
 export GDS_ALLOW_EMPTY = fake.*
 
-# constraints: scan_en stays free so that shift paths get hold repair
+# constraints: the functional mode with scan_en free, and after the tree the
+# scan shift mode beside it (flow/modes.tcl)
 export SDC_FILE = $(PROJECT_DIR)/constraints/tavistock_func.sdc
 export FLOW_SDC = $(SDC_FILE)
+export FLOW_SHIFT_SDC = $(PROJECT_DIR)/constraints/tavistock_shift.sdc
 export FLOW_SCAN_FREE = 1
 
-# floorplan: 1.5:1, long edges north and south. The core holds the first scan
-# netlist's cells, taps and macros (18,888 um2) at 54%: 229.122 x 152.82 um,
-# 4,243 sites by 566 rows, with four rows of margin to the die.
-export DIE_AREA = 0 0 231.282 154.98
-export CORE_AREA = 1.08 1.08 230.202 153.90
+# floorplan: 1.5:1, long edges north and south. The core holds the scan
+# netlist's cells, taps and macros (about 18,140 um2) at 54%: 224.478 x 149.58
+# um, 4,157 sites by 554 rows, with four rows of margin to the die.
+export DIE_AREA = 0 0 226.638 151.74
+export CORE_AREA = 1.08 1.08 225.558 150.66
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 0
@@ -54,6 +56,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.66
@@ -67,6 +70,7 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/modes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
 
 # final report needs resistance on the grid layers

@@ -30,23 +30,3 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     incr row
 }
 puts "cts: [llength $root_gates] root gates placed beside the clk pin"
-
-# The tree builder would put the memories on a tree of their own, clocked
-# well before the flops next to them. Their clock pins leave the clock net
-# now and join the register tree after it is built (cts_post.tcl).
-set ::macro_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq $clock_net} {
-            lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
-            $iterm disconnect
-        }
-    }
-}
-puts "cts: [llength $::macro_clock_pins] macro clock pins held off the tree"
-set out [open [file join $::env(RESULTS_DIR) macro_clock_pins.txt] w]
-puts $out [join $::macro_clock_pins "\n"]
-close $out

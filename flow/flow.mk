@@ -44,7 +44,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
     DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-FLOW_SCRIPTS := $(sort $(wildcard $(FLOW_MK_DIR)/*.tcl))
+# scripts of each stage, so that a change redoes that stage and the later ones
+FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,scan_swap.tcl pins.tcl floorplan.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
+PLACE_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl port_buffers.tcl place_report.tcl)
+CTS_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,cts_pre.tcl cts_post.tcl modes.tcl) $(FUNC_SDC) $(SHIFT_SDC)
+ROUTE_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,modes.tcl route_report.tcl) $(FUNC_SDC) $(SHIFT_SDC)
+GDS_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,final_pre.tcl)
 
 # stamp: $(call stamp_rule,NAME,FILES,TEXT)
 define stamp_rule
@@ -74,7 +79,7 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth.sha
 synth: $(SYNTH_DIR)/$(TOP).v
 
 # floorplan: netlist into the stock flow, then floorplan, macros, taps and grid
-$(eval $(call stamp_rule,floorplan,$(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(FLOW_CONFIG) $(FLOW_SCRIPTS),floorplan))
+$(eval $(call stamp_rule,floorplan,$(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS),floorplan))
 
 $(RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS)
@@ -89,7 +94,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # placement: first placement, scan stitching, timing-driven placement, repair, legalizing
-$(eval $(call stamp_rule,place,$(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(FLOW_SCRIPTS),place))
+$(eval $(call stamp_rule,place,$(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(PLACE_SCRIPTS),place))
 
 $(RESULTS)/3_place.odb: $(STAMP_DIR)/place.sha
 	$(ORFS) do-place
@@ -97,7 +102,7 @@ $(RESULTS)/3_place.odb: $(STAMP_DIR)/place.sha
 place: $(RESULTS)/3_place.odb
 
 # clock tree
-$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb $(FLOW_CONFIG) $(FLOW_SCRIPTS),cts))
+$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb $(FLOW_CONFIG) $(CTS_SCRIPTS),cts))
 
 $(RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sha
 	$(ORFS) do-cts
@@ -105,7 +110,7 @@ $(RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sha
 cts: $(RESULTS)/4_cts.odb
 
 # routing
-$(eval $(call stamp_rule,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(FLOW_SCRIPTS),route))
+$(eval $(call stamp_rule,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(ROUTE_SCRIPTS),route))
 
 $(RESULTS)/5_route.odb: $(STAMP_DIR)/route.sha
 	$(ORFS) do-route
@@ -113,7 +118,7 @@ $(RESULTS)/5_route.odb: $(STAMP_DIR)/route.sha
 route: $(RESULTS)/5_route.odb
 
 # final database, DEF and GDS
-$(eval $(call stamp_rule,gds,$(RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_SCRIPTS),gds))
+$(eval $(call stamp_rule,gds,$(RESULTS)/5_route.odb $(FLOW_CONFIG) $(GDS_SCRIPTS),gds))
 
 $(RESULTS)/6_final.gds: $(STAMP_DIR)/gds.sha
 	$(ORFS) do-finish

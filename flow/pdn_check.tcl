@@ -4,9 +4,10 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file [file join $::env(REPORTS_DIR) grid_$net.rpt]
 }
 
-# Bumps on a 50 um checkerboard, VDD and VSS alternating, one row across each
-# window row and one between them. Each bump feeds the M9 straps of its net
-# under a 16 um pad, at the strap centre and on the bump's own row.
+# Bumps on a 50 um checkerboard, VDD and VSS alternating: a row through the
+# core centre and one 50 um to each side, which lie over the window rows.
+# Each bump feeds the M9 straps of its net under its 16 um pad, at points
+# every 3.2 um along each strap across the pad.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -17,8 +18,9 @@ set top [expr {[$core yMax] / double($dbu)}]
 set pitch 50.0
 set pad 16.0
 
-# Window rows are 42 um tall, so the outer bump rows sit 21 um inside the core
-set rows [list [expr {$bottom + 21.0}] [expr {($bottom + $top) / 2.0}] [expr {$top - 21.0}]]
+set middle [expr {($bottom + $top) / 2.0}]
+set rows [list [expr {$middle - $pitch}] $middle [expr {$middle + $pitch}]]
+set step 3.2
 set columns {}
 set centre [expr {($left + $right) / 2.0}]
 set reach [expr {int(floor(($right - $left) / 2.0 / $pitch))}]
@@ -50,9 +52,15 @@ foreach y $rows {
         set found 0
         foreach strap $straps($net) {
             lassign $strap strap_x low high
-            if {abs($strap_x - $x) <= $pad / 2.0 && $y >= $low && $y <= $high} {
-                lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $y]
-                incr found
+            if {abs($strap_x - $x) > $pad / 2.0} {
+                continue
+            }
+            for {set offset [expr {($step - $pad) / 2.0}]} {$offset < $pad / 2.0} {set offset [expr {$offset + $step}]} {
+                set point_y [expr {$y + $offset}]
+                if {$point_y >= $low && $point_y <= $high} {
+                    lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+                    incr found
+                }
             }
         }
         if {!$found} {

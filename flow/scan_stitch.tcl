@@ -30,6 +30,40 @@ if {$total < $chain_count} {
     error "scan_stitch: only $total scan flops"
 }
 
+# The instance that gives a flop its clock, through buffers and clock gates:
+# the clk port for the core registers, the clock select for the register port
+proc clock_origin {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return "port [[lindex [$net getBTerms] 0] getName]"
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return none
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match "ICG*" $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set net ""
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+        } else {
+            return [$driver getName]
+        }
+    }
+    return none
+}
+
 proc first_stage {inst} {
     regexp {sync[^.]*\.stage} [$inst getName]
 }
@@ -58,18 +92,43 @@ proc port_net {name} {
     return $net
 }
 
-# Sixteen horizontal bands of equal count, each walked as one chain in three
-# sweeps (west to east, back, and west to east again), so that lengths differ
-# by one flop at most
-set flops [lsort -integer -index 2 $flops]
+# In shift the register port's flops take clk through the clock select,
+# later than the core flops. They all go on the last chain, first after its
+# scan_in, so that each of their hops launches late into an early flop and
+# never the other way. The functional constraints time that scan_in on
+# reg_clk for the same reason.
+set late {}
+set early {}
+foreach entry $flops {
+    if {[clock_origin [lindex $entry 0]] eq "port clk"} {
+        lappend early $entry
+    } else {
+        lappend late $entry
+    }
+}
+set last_chain [expr {$chain_count - 1}]
+set late_size [expr {$total - $last_chain * $total / $chain_count}]
+if {[llength $late] > $late_size} {
+    error "scan_stitch: [llength $late] register port flops do not fit on one chain of $late_size"
+}
+
+# Sixteen horizontal bands of the core flops, each walked as one chain in
+# three sweeps (west to east, back, and west to east again), so that lengths
+# differ by one flop at most with the register port's flops counted in
+set early [lsort -integer -index 2 $early]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set band [lrange $flops $first $last]
+    set last [expr {min(($chain + 1) * $total / $chain_count, $total - [llength $late]) - 1}]
+    set band [lrange $early $first $last]
 
     # sweeps within the band, alternating direction
     set ordered {}
+    if {$chain == $last_chain} {
+        foreach entry [lsort -integer -index 1 $late] {
+            lappend ordered [lindex $entry 0]
+        }
+    }
     set size [llength $band]
     for {set sweep 0} {$sweep < $sweeps} {incr sweep} {
         set part [lrange $band [expr {$sweep * $size / $sweeps}] [expr {($sweep + 1) * $size / $sweeps - 1}]]
@@ -144,7 +203,7 @@ close $report
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-puts "scan_stitch: $total flops on $chain_count chains, $shortest to $longest long"
+puts "scan_stitch: $total flops on $chain_count chains, $shortest to $longest long, [llength $late] on the register clock first on chain $last_chain"
 if {$longest > 1.05 * $shortest} {
     error "scan_stitch: chain lengths differ by more than 5%"
 }

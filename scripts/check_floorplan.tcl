@@ -288,7 +288,46 @@ proc loads_through_buffers {net {inverted 0} {depth 0}} {
     return $found
 }
 
+# the instance that gives a flop its clock, through buffers and clock gates
+proc clock_origin {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return "port [[lindex [$net getBTerms] 0] getName]"
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return none
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match "ICG*" $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set net ""
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+        } else {
+            return [$driver getName]
+        }
+    }
+    return none
+}
+
 if {$stage eq "place"} {
+    set late_flops 0
+    foreach inst [$block getInsts] {
+        if {[string match "SDF*" [[$inst getMaster] getName]] && [clock_origin $inst] ne "port clk"} {
+            incr late_flops
+        }
+    }
     set scan_flops 0
     foreach inst [$block getInsts] {
         if {[string match "SDF*" [[$inst getMaster] getName]]} {
@@ -309,6 +348,8 @@ if {$stage eq "place"} {
         set net [$bterm getNet]
         set length 0
         set last ""
+        set late_seen 0
+        set core_seen 0
         while {1} {
             set next ""
             foreach load [loads_through_buffers $net] {
@@ -325,6 +366,16 @@ if {$stage eq "place"} {
             }
             set last [$next getInst]
             incr length
+
+            # register port flops only on the last chain, ahead of the core flops
+            if {[clock_origin $last] eq "port clk"} {
+                incr core_seen
+            } else {
+                incr late_seen
+                if {$chain != 15 || $core_seen} {
+                    miss "register port flop [$last getName] is not at the head of chain 15"
+                }
+            }
             if {$length > $scan_flops} {
                 break
             }
@@ -338,6 +389,9 @@ if {$stage eq "place"} {
         }
         lappend lengths $length
         incr on_chains $length
+        if {$chain == 15 && $late_seen != $late_flops} {
+            miss "chain 15 starts with $late_seen of the $late_flops register port flops"
+        }
     }
     if {[llength $lengths] == 16} {
         set shortest [tcl::mathfunc::min {*}$lengths]
