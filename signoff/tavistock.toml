@@ -64,9 +64,9 @@ reason = "core reset pin, asserted asynchronously and released through its synch
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rst_sync.held_n"]
+from = ["u_rst_sync.released_n"]
 modes = ["func"]
-reason = "the synchronized core reset is asserted asynchronously and held for at least fifty cycles"
+reason = "the core reset state enters the register clock through the port's own two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
