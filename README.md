@@ -48,7 +48,12 @@ the row names another source.
 The design is signed off: the whole `signoff run signoff/tavistock.toml` on
 commit 78e3e7e ended `SIGNOFF PASS tavistock: 28 passed` (frozen, antenna,
 rebuilt, levels and faults not applicable), and the project's own checks
-passed on the same layout. No item stands in `signoff/pending`, and no ECO
+passed on the same layout. `make signoff` on a clean checkout of commit
+79d9275 rebuilt every stage from synthesis to GDS and the views, and its
+whole sign-off run also ended `SIGNOFF PASS` (the run's figures within 2%
+of runs/signoff.csv), followed by all six own checks, in 25 minutes on 8
+threads. No item stands in
+`signoff/pending`, and no ECO
 was needed, since the routed database met every target.
 
 What is estimated or left open:
