@@ -59,7 +59,7 @@ $(STAMP_DIR)/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route gds ci-flow check-floorplan FORCE
+.PHONY: synth floorplan place cts route gds ci-flow check-floorplan check-power-sources FORCE
 FORCE:
 
 # synthesis
@@ -128,7 +128,12 @@ $(RESULTS)/6_final.gds: $(STAMP_DIR)/gds.sha
 	cp $(RESULTS)/6_final.gds $(FLOW_WORK)/final/$(TOP).gds
 	cp $(RESULTS)/power_sources.toml $(FLOW_WORK)/final/power_sources.toml
 
-gds: $(RESULTS)/6_final.gds
+gds: $(RESULTS)/6_final.gds check-power-sources
+
+# The [power] feed points of the sign-off configuration are a copy of the
+# list that the grid step writes, so a moved grid or outline stops here
+check-power-sources: $(RESULTS)/2_floorplan.odb
+	python3 $(PROJECT_DIR)/scripts/power_sources_match.py $(RESULTS)/power_sources.toml $(PROJECT_DIR)/signoff/tavistock.toml
 
 # CI: through placement, then the floorplan and scan targets
 check-floorplan: $(RESULTS)/3_place.odb
@@ -137,4 +142,4 @@ check-floorplan: $(RESULTS)/3_place.odb
 	env CHECK_STAGE=place CHECK_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_CONFIG) \
 	    $(call pnr_run,$(PROJECT_DIR)/scripts/check_floorplan.tcl)
 
-ci-flow: check-floorplan
+ci-flow: check-floorplan check-power-sources
