@@ -12,7 +12,7 @@ PLACED_DIR := $(FLOW_WORK)/placed
 include tools/equivalence.mk
 -include scripts/checks.mk
 
-.PHONY: bench check-function placed early ci views signoff
+.PHONY: bench check-function placed early ci views signoff release
 
 # testbench, every run
 bench:
@@ -98,3 +98,8 @@ signoff:
 	$(MAKE) --no-print-directory views
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory own-checks
+
+# The release bars after the whole sign-off: every check, the planted faults,
+# and no open item
+release: signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --release --out $(SIGNOFF_OUT)/release
