@@ -187,3 +187,81 @@ Second review
      - The requester drops its request during ``reg_rst_n``; the port
        ignores a request until it has seen it low.
      - ``resets`` (request held across ``reg_rst_n``)
+
+Bench cases after sign-off
+--------------------------
+
+These cases were added to the bench after sign-off, from the interface
+description and the reference model. Each row gives the case, what the bench
+does with it and the run that holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 42 24
+
+   * - #
+     - case
+     - what the bench does
+     - covered by
+   * - 24
+     - A reset synchronizer whose first stage is stuck at 1 releases the
+       core, or the register port, one edge early.
+     - At every release of ``rst_n`` every ``_ready`` and ``res_valid`` must
+       be low after the first three ``clk`` edges, and after the fourth the
+       source and window streams must be ready (the anchor stream too if it
+       offered a word). After every release of ``reg_rst_n``, ``reg_ack``
+       must stay low through the thirteenth ``reg_clk`` edge, and a request
+       open from the release must be acknowledged at exactly the fourteenth.
+       A copy of the RTL with the stage stuck at 1, in either synchronizer,
+       fails every run.
+     - every run, ``resets`` (40 core and 48 port releases)
+   * - 25
+     - The lambda of a set is rewritten, with the write acknowledged, after
+       an MB that names it has started and before its packet leaves.
+     - That MB's packet must carry the old lambda's costs and the next
+       field's packets the new one's, each packet differing from the other
+       lambda's. The lambda register in ``mv_cost`` reloads only from the
+       copy taken at the MB start, so inverting its load condition changes
+       no output and this case cannot catch it. A copy that takes the lambda
+       after the start fails the case.
+     - ``regs``
+   * - 26
+     - ``GEOMETRY`` is written from 5 x 3 to 4 x 2 while two MBs are under
+       way and their packets are held back (``STATUS`` reads 0).
+     - The field's fifth MB must be placed at column 0 of row 1 and the next
+       field must start at column 0 of row 0, with every packet as the model
+       gives it at 4 x 2. The first three MBs read within columns where both
+       widths agree, and the anchor stream waits for the write.
+     - ``regs``
+   * - 27
+     - A lambda write meets the handshake of a descriptor that names its
+       set, from four ``clk`` cycles before the third ``clk`` edge after the
+       ``reg_clk`` edge that samples the write to three cycles after it.
+     - Before that edge the packet must match the model with the old set,
+       after it the written set, and at it either, as the interface
+       description gives under Register port and Where requests meet. The
+       simulation uses the written set at that edge.
+     - ``regs``
+   * - 28
+     - ``MB_COUNT`` wrapping at 2^32.
+     - Not exercised. The register is 32 bits, read-only and cleared only by
+       ``rst_n``, so a wrap needs 2^32 packets, about 4.9 x 10^11 cycles.
+       The count is read exactly after fields, after ``reg_rst_n`` and after
+       BIST instead.
+     - ``regs``, ``resets``, ``mbist`` (reads only)
+   * - 29
+     - ``reg_clk`` at every phase of ``clk``.
+     - The register and reset runs take ``reg_clk`` at 10.03 ns, so its edges
+       step through every phase of ``clk`` in 10 ps steps, coincident edges
+       included, and the run fails if one is missed. Every acknowledge is
+       placed at its exact edge, or within the one-edge window that the
+       interface gives after a core reset release.
+     - ``regs`` (requests at all 100 phases), ``resets`` (at 79)
+   * - 30
+     - ``test_mode`` at 1 with ``scan_en`` at 0.
+     - With both resets asserted ``test_mode`` is set. The source and window
+       streams must be ready after the second ``clk`` edge of the release,
+       a register read right after the release must be acknowledged at its
+       exact ``clk`` edge, and a 4 x 2 field must give the model's packets.
+       The same then runs in functional use.
+     - ``resets``

@@ -344,7 +344,18 @@ register's previous value in ``reg_rdata``.
 
 One access takes at least eleven ``reg_clk`` cycles: ``reg_ack`` rises six
 edges after the edge that samples ``reg_req`` high, and falls three edges after
-the edge that samples it low.
+the edge that samples it low. These counts hold at every phase of ``reg_clk``
+against ``clk``. A write takes effect in the core at the third or fourth
+rising edge of ``clk`` after the ``reg_clk`` edge that samples ``reg_req``
+high, the synchronizer deciding which, so it is in place long before
+``reg_ack`` rises. A read returns the register as it stands at that edge.
+
+A request is not taken while the port or the core is leaving reset, and
+``reg_ack`` then rises six edges after the edge that does take it. After
+``reg_rst_n`` rises, the first ``reg_clk`` edge that can take a request is the
+eighth. After ``rst_n`` rises, the core leaves reset at the third ``clk`` edge,
+and the first ``reg_clk`` edge that can take a request is the third or fourth
+after that ``clk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +393,8 @@ the edge that samples it low.
    * - 0x0014
      - ``MB_COUNT``
      - RO
-     - result packets sent since reset, wrapping at 2^32
+     - result packets sent since ``rst_n``, wrapping at 2^32; BIST and
+       ``reg_rst_n`` leave it counting
    * - 0x0100 + 0x20s
      - ``FIELD[s]``
      - RW
@@ -444,20 +456,48 @@ Resets
      - Clears all core state: counters, queues, the held descriptor, MBs in
        flight, BIST and the registers of ``csr``. Every stream's ``_ready``
        and ``res_valid`` go low within two ``clk`` edges of the assertion and
-       stay low until the fourth ``clk`` edge after the release. A beat that
-       moves at the first of those two edges is lost with the rest, so a
-       source restarts its stream only after them. The register port keeps
-       running.
+       stay low until the fourth ``clk`` edge after the release. At that edge
+       ``src_ready``, ``fwin_ready`` and ``bwin_ready`` rise, and so does
+       ``anc_ready`` if ``anc_valid`` was high in the cycle before it.
+       ``desc_ready`` follows once the first MB's fills are stored. A beat
+       that moves at the first of the two edges after the assertion is lost
+       with the rest, so a source restarts its stream only after them. The
+       register port keeps running.
    * - ``reg_rst_n``
      - 60 ns
      - Clears ``reg_port`` only. ``reg_ack`` and ``reg_err`` go low at the
        first ``reg_clk`` edge after the assertion, and no new access starts
-       from that edge on. The core and its registers keep running.
+       from that edge on. After the release the first request is taken at the
+       eighth ``reg_clk`` edge, so ``reg_ack`` stays low through the
+       thirteenth. The core and its registers keep running.
 
 Both minimum times include five ``reg_clk`` periods, so that the core's reset
 state is seen in the ``reg_clk`` domain and the synchronizers of both
 directions of the handshake are cleared. Inputs must not be relied on to
-transfer in the cycle of the release.
+transfer in the cycle of the release. Edges are counted from the first edge
+after the release, and a release within the setup time of an edge may be
+seen one edge later.
+
+Test mode
+---------
+
+``scan_en`` and ``test_mode`` are 0 in functional use. ``scan_en`` at 1 shifts
+the scan chains and opens every clock gate. ``test_mode`` at 1 with
+``scan_en`` at 0 is the capture setting of scan test, in which the block works
+as in functional use with two differences:
+
+- The register port runs on ``clk`` and ``reg_clk`` is not used. ``reg_ack``
+  then rises nine ``clk`` edges after the edge that samples ``reg_req`` high,
+  and falls six edges after the edge that samples it low.
+- Both resets are released without their synchronizers. The core leaves reset
+  at the first ``clk`` edge after ``rst_n`` rises, so the source and window
+  streams' ``_ready`` rise at the second edge. The register port can take
+  its first request at the sixth ``clk`` edge after ``reg_rst_n`` rises, and
+  at the fourth after ``rst_n`` rises.
+
+Assertion of either reset acts as in functional use, and the clock gates
+take only ``scan_en``. Change ``test_mode`` only while both resets are
+asserted, because it switches the register port's clock.
 
 Where requests meet
 -------------------
@@ -481,10 +521,19 @@ Where requests meet
        its descriptor leaves the block's one-entry buffer. A write that
        completes (``reg_ack`` seen) before the descriptor is sent is used; a
        write that overlaps it may or may not be. Software writes the set
-       that the next field will name.
+       that the next field will name. In ``clk`` edges, the descriptor
+       leaves the buffer at the edge after its handshake, so a write that
+       takes effect (see Register port) at or before the handshake edge is
+       used and a later one is not. A write whose third ``clk`` edge is the
+       handshake edge, counted from the ``reg_clk`` edge that samples its
+       request, may go either way.
    * - register write to ``GEOMETRY`` while not idle
-     - taken at once; MBs in flight use the new value. Write it only while
-       ``STATUS.idle`` is 1.
+     - taken at once, as any write. Positions are counted on as each MB
+       starts, so from the next MB start on rows and fields wrap at the new
+       width and height. Each read pass issued afterwards replicates edges
+       by the new width, even for an MB that started before. Anchor words
+       stored before the write keep the positions that the old width gave
+       them. Write it only while ``STATUS.idle`` is 1.
    * - ``bist_start`` while not idle
      - refused with ``bist_refused``; traffic goes on unchanged
    * - descriptor or fill beat while BIST runs
@@ -498,7 +547,10 @@ Where requests meet
        cycles ``reg_err`` may be 0 or 1; the access was done and the reset
        then clears the register as any other.
    * - request raised while the core is in reset
-     - not acknowledged until the core is out of reset, then served normally
+     - not acknowledged until the core is out of reset, then served
+       normally. The port sees the reset only two or three ``reg_clk`` edges
+       after the assertion, and a request that it samples before then is
+       under way at the assertion, as in the row above.
    * - request open when ``reg_rst_n`` asserts
      - a write may take effect, at most once; ``reg_ack`` drops. The
        requester must drop ``reg_req`` while ``reg_rst_n`` is low: a request
