@@ -32,7 +32,7 @@ CHECK_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(CHECKS_PLATFORM)/lib/NL
         SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib)) \
     $(foreach m,fakeram_256x64 fakeram_256x128 fakeregfile_64x64,$(CHECKS_PLATFORM)/lib/NLDM/$(m).lib)
 
-OWN_CHECKS := check-power check-gated-flops check-slvt check-xcheck check-scan check-mbist
+OWN_CHECKS := check-power check-gated-flops check-slvt check-xcheck check-scan check-mbist check-enables
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -100,3 +100,17 @@ check-scan:
 # 6. Memory BIST on the netlist
 check-mbist:
 	THREADS=$(CHECK_THREADS) $(CHECK_MBIST) $(FINAL_NETLIST)
+
+# 7. Every macro enabled only for an access, on the final netlist or another one (ENABLES_NETLIST)
+ENABLES_NETLIST ?= $(FINAL_NETLIST)
+ENABLES_DIR := $(CHECKS_DIR)/enables
+ENABLES_BENCH := $(if $(filter $(FINAL_NETLIST),$(abspath $(ENABLES_NETLIST))),$(CHECK_BENCH),$(ENABLES_DIR)/gate/obj/bench)
+
+# Another netlist's bench is built by the netlist testbench's rule, in a folder of its own
+$(ENABLES_DIR)/gate/obj/bench: $(abspath $(ENABLES_NETLIST)) $(CHECK_BENCH_SOURCES) $(CHECKS_ROOT)/scripts/gate_models.py
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS_DIR=$(ENABLES_DIR) \
+	    FINAL_NETLIST=$(abspath $(ENABLES_NETLIST)) $@
+
+check-enables: $(ENABLES_BENCH)
+	python3 $(CHECKS_ROOT)/scripts/macro_enables.py --bench $(ENABLES_BENCH) \
+	    --netlist $(abspath $(ENABLES_NETLIST)) --out $(ENABLES_DIR)

@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+"""Reads and writes of each SRAM macro per MB, as the specification's passes and fills make them."""
+
+import argparse
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_cases as cases  # noqa: E402
+import tavistock_model as model  # noqa: E402
+
+ROWS_PER_PASS = 19
+SOURCE_WORDS = 32
+WINDOW_ROWS = 32
+COLUMN_BEATS = 2 * WINDOW_ROWS
+
+WINDOW_MACROS = [f"u_{side}win_p{pol}_{bank}" for side in "fb" for pol in (0, 1) for bank in ("even", "odd")]
+MACROS = WINDOW_MACROS + ["u_anchor_0", "u_anchor_1", "u_src"]
+
+# Commands that leave the block's state alone
+PASSIVE = {cases.OP_RATE, cases.OP_READY, cases.OP_WAITRES, cases.OP_WAIT, cases.OP_WAITNS, cases.OP_REGRD,
+           cases.OP_POLL, cases.OP_RESLIMIT}
+
+
+def row_reads(k, width_mb, vx):
+    """Reads of the even and of the odd bank for one reference row of a pass."""
+    left = 16 * k + (vx >> 2) - 1
+    words = range(left >> 3, ((left + 18) >> 3) + 1)
+    on_picture = [word for word in words if 0 <= word < 2 * width_mb]
+    if not on_picture:
+        # Every needed word lies off one side, and the picture's edge word is read in their place
+        on_picture = [0] if words[-1] < 0 else [2 * width_mb - 1]
+    odd = sum(word & 1 for word in on_picture)
+    return len(on_picture) - odd, odd
+
+
+def mb_accesses(desc_word, anchor_word, params, k, width_mb, pair):
+    """{macro: [reads, writes]} of one MB, its own column, source MB and anchor word included."""
+    desc = model.decode_descriptor(desc_word)
+    field_pol = params.field_pol
+    counts = {name: [0, 0] for name in MACROS}
+
+    # Three passes, each reading one polarity in both directions
+    passes = []
+    for pol in (0, 1):
+        offset = model.pol_offset(field_pol, pol)
+        passes.append((pol, [model.clamp_vector(*desc[name][pol], offset)[0] for name in ("F", "B")]))
+
+    # An invalid direct candidate is still read, at its vector clamped to the reach
+    direct = model.direct_vectors(anchor_word, field_pol, params.bfraction)
+    passes.append((direct["pol"], [model.clip(direct[name][0], model.VX_MIN, model.VX_MAX)
+                                   for name in ("forward", "backward")]))
+
+    for pol, vectors in passes:
+        for side, vx in zip("fb", vectors):
+            even, odd = row_reads(k, width_mb, vx)
+            counts[f"u_{side}win_p{pol}_even"][0] += ROWS_PER_PASS * even
+            counts[f"u_{side}win_p{pol}_odd"][0] += ROWS_PER_PASS * odd
+    counts["u_src"][0] += len(passes) * SOURCE_WORDS
+    counts[f"u_anchor_{pair % 2}"][0] += 1
+
+    # Fills. A window beat writes both banks of one polarity.
+    for name in WINDOW_MACROS:
+        counts[name][1] += WINDOW_ROWS
+    counts["u_src"][1] += SOURCE_WORDS
+    counts[f"u_anchor_{pair % 2}"][1] += 1
+    return counts
+
+
+def read_hex(path, depth):
+    """Words of one of the bench's data files, checked by its trailer."""
+    words = {}
+    address = 0
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("//"):
+            continue
+        try:
+            if line.startswith("@"):
+                address = int(line[1:], 16)
+                continue
+            words[address] = int(line, 16)
+        except ValueError:
+            raise ValueError(f"{path}:{number}: unparsed line '{line}'") from None
+        address += 1
+    trailer = words.get(depth - 1, 0)
+    if trailer >> 32 != cases.TRAILER_MARK or not 0 <= trailer & 0xFFFFFFFF < depth:
+        raise ValueError(f"{path}: no trailer in word {depth - 1}")
+    count = trailer & 0xFFFFFFFF
+    missing = [index for index in range(count) if index not in words]
+    if missing:
+        raise ValueError(f"{path}: word {missing[0]} of {count} is missing")
+    return [words[index] for index in range(count)]
+
+
+class Run:
+    """One run of the bench: each released MB's accesses, the stream lengths and the packet figures."""
+
+    def __init__(self, folder, test):
+        folder = Path(folder)
+        commands = read_hex(folder / f"{test}.hex", cases.COMMAND_DEPTH)
+        self.streams = [read_hex(folder / f"{cases.STREAM_FILES[stream]}.hex", cases.STREAM_DEPTHS[stream])
+                        for stream in range(5)]
+        names = {number: name for name, number in cases.FIGURES.items()}
+        block = model.Block()
+        self.mbs = []
+        self.figures = {}
+        k = r = 0
+        pair = rows_in_pair = 0
+        for index, word in enumerate(commands):
+            op = (word >> 96) & 0xFF
+            a, b, c = (word >> 64) & 0xFFFFFFFF, (word >> 32) & 0xFFFFFFFF, word & 0xFFFFFFFF
+            if op == cases.OP_END:
+                return
+            if op == cases.OP_REGWR and a & 0xFFFF != model.ADDR_CONTROL:
+                block.write(a & 0xFFFF, b)
+            elif op == cases.OP_LIMIT and a == cases.S_DESC:
+                while len(self.mbs) < b:
+                    m = len(self.mbs)
+                    if m >= len(self.streams[cases.S_ANC]):
+                        raise ValueError(f"{test}: MB {m} has no anchor word")
+
+                    # A pair of rows ends after two rows, or after one at the end of a field
+                    if k == 0:
+                        if rows_in_pair == 2 or (r == 0 and rows_in_pair == 1):
+                            pair += 1
+                            rows_in_pair = 0
+                        rows_in_pair += 1
+
+                    desc_word = self.streams[cases.S_DESC][m]
+                    params = block.sets[model.decode_descriptor(desc_word)["param_set"]]
+                    self.mbs.append(mb_accesses(desc_word, self.streams[cases.S_ANC][m], params, k,
+                                                block.width_mb, pair))
+                    k += 1
+                    if k == block.width_mb:
+                        k = 0
+                        r = (r + 1) % block.height_mb
+            elif op == cases.OP_FIGURE:
+                if a not in names:
+                    raise ValueError(f"{test}: command {index} names figure {a}, which has no name")
+                self.figures[names[a]] = (b, c >> 16, c & 0xFFFF)
+            elif op not in PASSIVE and op != cases.OP_LIMIT:
+                raise ValueError(f"{test}: command {index} (code {op}) is not modelled")
+        raise ValueError(f"{test}: the command file ends without an end command")
+
+    def packet_of(self, figure):
+        """The packet whose last beat gives a figure's time."""
+        if figure not in self.figures:
+            raise ValueError(f"no figure {figure} in the run's commands")
+        kind, _, last = self.figures[figure]
+        if kind != cases.FIG_PACKET_TIME:
+            raise ValueError(f"figure {figure} is no packet time")
+        return last
+
+    def totals(self, mbs):
+        counts = {name: [0, 0] for name in MACROS}
+        for m in mbs:
+            for name in MACROS:
+                counts[name][0] += self.mbs[m][name][0]
+                counts[name][1] += self.mbs[m][name][1]
+        return counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cases", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases" / "workload"))
+    parser.add_argument("--test", default="workload")
+    arguments = parser.parse_args()
+    run = Run(arguments.cases, arguments.test)
+    count = len(run.mbs)
+    print(f"{arguments.test}: {count} MBs, accesses per MB")
+    print(f"{'macro':16} {'reads':>8} {'writes':>8}")
+    for name, (reads, writes) in run.totals(range(count)).items():
+        print(f"{name:16} {reads / count:8.2f} {writes / count:8.2f}")
+
+
+if __name__ == "__main__":
+    main()
