@@ -12,7 +12,7 @@ PLACED_DIR := $(FLOW_WORK)/placed
 include tools/equivalence.mk
 -include scripts/checks.mk
 
-.PHONY: bench check-function placed early ci views signoff release
+.PHONY: bench check-function placed early ci views check-views-only signoff release
 
 # testbench, every run
 bench:
@@ -88,9 +88,43 @@ $(VIEWS) &: $(RESULTS)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_DIR)/scrip
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
 	cp $(RESULTS)/power_sources.toml $(VIEWS_DIR)/power_sources.toml
 
-views: $(VIEWS)
-	env VIEWS_DIR=$(VIEWS_DIR) VIEWS_TOP=$(TOP) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_DEF=$(RESULTS)/6_final.def \
-	    $(STA_EXE) -no_init -exit $(PROJECT_DIR)/scripts/check_views.tcl
+# Integration figures: the database and the views in one session, then the
+# timing in a session for each corner and mode
+VIEWS_FIGURES := $(VIEWS_DIR)/reports/figures.txt
+FIGURES_PARTS := layout_SS_func timing_SS_func timing_SS_shift timing_TT_func timing_FF_func timing_FF_shift
+
+# one session of the figures script: $(call figures_step,STEP,CORNER,MODE)
+figures_step = env -u FLOW_SCAN_FREE FIGURES_STEP=$(1) FIGURES_CORNER=$(2) FIGURES_MODE=$(3) \
+    FIGURES_OUT=$(VIEWS_WORK)/figures_$(1)_$(2)_$(3).txt VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+    VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef \
+    VIEWS_SDC=$(if $(filter shift,$(3)),$(SHIFT_SDC),$(FUNC_SDC)) VIEWS_DIR=$(VIEWS_DIR) \
+    $(call pnr_run,$(PROJECT_DIR)/scripts/views_figures.tcl) > $(VIEWS_WORK)/figures_$(1)_$(2)_$(3).log 2>&1 \
+    || { tail -20 $(VIEWS_WORK)/figures_$(1)_$(2)_$(3).log; exit 1; }
+
+$(VIEWS_FIGURES): $(VIEWS) $(PROJECT_DIR)/scripts/views_figures.tcl
+	rm -f $@ $(VIEWS_WORK)/figures_*
+	$(call figures_step,layout,SS,func)
+	$(call figures_step,timing,SS,func)
+	$(call figures_step,timing,SS,shift)
+	$(call figures_step,timing,TT,func)
+	$(call figures_step,timing,FF,func)
+	$(call figures_step,timing,FF,shift)
+	{ echo "# $(TOP) integration figures of the final layout, from make views (scripts/views_figures.tcl)"; \
+	  echo "# database 6_final.odb, sha256 $$(sha256sum < $(RESULTS)/6_final.odb | cut -c1-16)"; \
+	  cat $(FIGURES_PARTS:%=$(VIEWS_WORK)/figures_%.txt); } > $@.new
+	mv $@.new $@
+
+# the views check
+check_views = env VIEWS_DIR=$(VIEWS_DIR) VIEWS_TOP=$(TOP) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+    VIEWS_DEF=$(RESULTS)/6_final.def $(STA_EXE) -no_init -exit $(PROJECT_DIR)/scripts/check_views.tcl
+
+views: $(VIEWS) $(VIEWS_FIGURES)
+	$(check_views)
+
+# The views check alone, on the views as they are. Nothing is rebuilt, so a
+# changed view is judged as it stands.
+check-views-only:
+	$(check_views)
 
 # whole sign-off from a clean checkout
 signoff:

@@ -135,11 +135,21 @@ gds: $(RESULTS)/6_final.gds check-power-sources
 check-power-sources: $(RESULTS)/2_floorplan.odb
 	python3 $(PROJECT_DIR)/scripts/power_sources_match.py $(RESULTS)/power_sources.toml $(PROJECT_DIR)/signoff/tavistock.toml
 
+# floorplan and scan targets of both databases
+check_floorplan = \
+    env CHECK_STAGE=floorplan CHECK_DB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG=$(FLOW_CONFIG) \
+        $(call pnr_run,$(PROJECT_DIR)/scripts/check_floorplan.tcl) && \
+    env CHECK_STAGE=place CHECK_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_CONFIG) \
+        $(call pnr_run,$(PROJECT_DIR)/scripts/check_floorplan.tcl)
+
 # CI: through placement, then the floorplan and scan targets
 check-floorplan: $(RESULTS)/3_place.odb
-	env CHECK_STAGE=floorplan CHECK_DB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG=$(FLOW_CONFIG) \
-	    $(call pnr_run,$(PROJECT_DIR)/scripts/check_floorplan.tcl)
-	env CHECK_STAGE=place CHECK_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_CONFIG) \
-	    $(call pnr_run,$(PROJECT_DIR)/scripts/check_floorplan.tcl)
+	$(check_floorplan)
+
+# The same targets on the databases as they are, with nothing rebuilt, so
+# that a changed database is judged as it stands
+.PHONY: check-floorplan-db
+check-floorplan-db:
+	$(check_floorplan)
 
 ci-flow: check-floorplan check-power-sources

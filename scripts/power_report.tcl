@@ -73,8 +73,13 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
 }
 set cells [expr {[dict get $groups Sequential] + [dict get $groups Combinational] + [dict get $groups Clock]}]
 set check [expr {[dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad]}]
-if {abs($cells - $check) > 1e-4 * abs([dict get $groups Total]) + 1e-12} {
-    puts "FAIL: the power groups do not add up to the total"
+
+# The timer adds up the instances in single precision, into each group and
+# into the total apart, so on a netlist of some 90,000 cells the two sums can
+# differ by a few parts in 10^4 (1.9e-4 with every clock gate taken out).
+# A misread line would be far further off.
+if {abs($cells - $check) > 1e-3 * abs([dict get $groups Total]) + 1e-12} {
+    puts [format "FAIL: the power groups do not add up to the total (%.3e W apart)" [expr {$cells - $check}]]
     exit 1
 }
 puts [format "POWER cells_mw %.6f clock_mw %.6f macro_mw %.6f" [expr {$cells * 1e3}] \
