@@ -66,7 +66,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 18 ps in the flow, which reads about 13 ps at sign-off.
+# A chip's flat timing reads a block's internal hold a few ps worse than the
+# block alone, so 10 ps (7.9 at sign-off) left too little for integration.
+export HOLD_SLACK_MARGIN = 18
 export SETUP_SLACK_MARGIN = 0
 
 # routing
