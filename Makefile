@@ -6,6 +6,8 @@
 include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/tavistock.toml
+# Sign-off's own cores; the layout keeps NUM_CORES, which its results depend on
+SIGNOFF_CORES ?= 10
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 PLACED_DIR := $(FLOW_WORK)/placed
 
@@ -130,10 +132,10 @@ check-views-only:
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory views
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory own-checks
 
 # The release bars after the whole sign-off: every check, the planted faults,
 # and no open item
 release: signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --release --out $(SIGNOFF_OUT)/release
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release
