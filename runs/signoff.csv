@@ -9,18 +9,18 @@ tavistock,bench_quarter_end_ns,8762.5
 tavistock,bench_quarter_start_ns,3642.5
 tavistock,bench_workload_end_ns,28840.5
 tavistock,bench_workload_start_ns,15160.5
-tavistock,cell_area_um2,10267.6
+tavistock,cell_area_um2,10527.6
 tavistock,core_area_um2,33577.4
 tavistock,die_area_um2,34390.1
 tavistock,excepted_endpoints,668
 tavistock,exceptions,15
-tavistock,hold_slack_ns,0.007887
+tavistock,hold_slack_ns,0.013269
 tavistock,latency_budget_ratio,0.9125
 tavistock,max_delays_ns,1
 tavistock,period_ns,1
-tavistock,power_mw,119.069
-tavistock,setup_slack_ns,0.055364
+tavistock,power_mw,119.123
+tavistock,setup_slack_ns,0.047384
 tavistock,synth_cells,51857
 tavistock,throughput_budget_ratio,0.890625
 tavistock,timed_endpoints,57826
-tavistock,wire_length_um,427047
+tavistock,wire_length_um,429320
