@@ -433,18 +433,23 @@ over the macros, reaching their M4 supply pins), M6 straps every 5.4 um, M7
 straps every 5.4 um and a full-core mesh of 2.0 um M8 and M9 straps every
 6.0 um. Fifteen bumps stand on a 50 um checkerboard, VDD and VSS alternating,
 in rows at the centre and 50 um either side, so the outer rows lie over the
-window rows. Each bump feeds every strap of its net under its 16 um pad. At
-119 mW (1.25 times the workload's measured power is within the same limit)
+window rows. Each bump feeds every strap of its net under its 16 um pad.
+The limit of 3% at 1.25 times full-load power becomes 2.4% at the measured
+full load, because a static drop scales with the current. Sign-off's power
+of 119 mW counts both the macros' Liberty power and the specification's 5, 7
+and 3 mW for each macro, so it is conservative for the drop. At that power
 the mesh and the stack down to the macros were derived to drop about 1.55%
-on VDD against the 2.4% limit; the derivation and the study behind the
+on VDD, and the whole sign-off run on commit 25fd781 measured 1.57% (11.0 mV)
+on VDD and 1.20% (8.4 mV) on VSS. The derivation and the study behind the
 strap widths are in the run records.
 
 The clock enters at mid-height on the west edge. The eight root gates stand
 in a column beside the clock pin, and the tree builder balances the gated
 subtrees, the free registers and the macros' clock pins on one tree, with
-clock wires estimated on M5. In the routed layout the clock reaches the
-registers 312 to 400 ps after the pin at the slow corner, with 31 ps of skew
-and the port registers within 16 ps of their mean. The register clock has
+clock wires estimated on M5. In the whole sign-off run on commit 25fd781 the
+clock reaches the registers 342 ps after the pin on average at the slow
+corner, with 43 ps of skew, and the port registers lie within 22 ps of
+their mean. The register clock has
 its own tree behind the clock select. In the flow the scan shift mode is
 loaded beside the functional one from the clock tree on, so hold repair
 covers both. The register port's 96 flops lead chain 15, so that a shift
