@@ -10,12 +10,19 @@ PATH_START = re.compile(r"^Startpoint: (\S+)")
 PATH_END = re.compile(r"^Endpoint: (\S+)")
 PATH_GROUP = re.compile(r"^Path Group: (.+)$")
 PATH_SLACK = re.compile(r"^\s+(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)")
+PATH_PIN = re.compile(r"\s[\^v] (\S+) \(")
+PATH_ARRIVAL = re.compile(r"^\s+-?\d+\.\d+\s+data arrival time")
 
 
 def paths(report):
     found = []
     current = {}
+    pin = None
     for line in report.read_text().splitlines():
+        if "pin" not in current and PATH_ARRIVAL.match(line) and pin:
+            current["pin"] = pin
+        if match := PATH_PIN.search(line):
+            pin = match.group(1)
         if match := PATH_START.match(line):
             current = {"start": match.group(1)}
         elif match := PATH_END.match(line):
@@ -23,8 +30,8 @@ def paths(report):
         elif match := PATH_GROUP.match(line):
             current["group"] = match.group(1)
         elif match := PATH_SLACK.match(line):
-            if set(current) != {"start", "end", "group"}:
-                sys.exit(f"FAIL: a slack without its start, end and group in {report}")
+            if set(current) != {"start", "end", "group", "pin"}:
+                sys.exit(f"FAIL: a slack without its start, end, group and end pin in {report}")
             current["slack"] = float(match.group(1))
             found.append(current)
             current = {}
@@ -52,7 +59,8 @@ def main():
             print(f"{mode} {check} at {corner}, {len(worst)} worst of the report's paths")
             print(f"  {'slack ns':>9}  {'group':<12} start -> end")
             for path in worst:
-                print(f"  {path['slack']:9.4f}  {path['group']:<12} {path['start']} -> {path['end']}")
+                end = path["pin"] if path["pin"].startswith(path["end"]) else path["end"]
+                print(f"  {path['slack']:9.4f}  {path['group']:<12} {path['start']} -> {end}")
     return 0
 
 
