@@ -14,7 +14,7 @@ PLACED_DIR := $(FLOW_WORK)/placed
 include tools/equivalence.mk
 -include scripts/checks.mk
 
-.PHONY: bench check-function placed early ci views check-views-only signoff release
+.PHONY: bench check-function prove-survivor-94 placed early ci views check-views-only signoff release
 
 # testbench, every run
 bench:
@@ -23,6 +23,12 @@ bench:
 # bench, mutants and coverage as sign-off judges them
 check-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+
+# unbounded proof that mutant 94 of the sign-off's draw changes no output of
+# interp_read; PROVE_FORM=use-only gives a mutant that the proof must reject
+PROVE_FORM ?= signoff
+prove-survivor-94:
+	python3 scripts/prove_survivor_94.py --form $(PROVE_FORM) --out $(BUILD_DIR)/formal/survivor_94_$(PROVE_FORM)
 
 # DEF and netlists of the placed database
 PLACED_VIEWS := $(PLACED_DIR)/$(TOP).def $(PLACED_DIR)/$(TOP).v $(PLACED_DIR)/$(TOP)_no_scan_out.v
@@ -43,12 +49,13 @@ early: $(PLACED_DIR)/$(TOP).def
 
 # Continuous integration, quickest first: synthesis and placement with the
 # floorplan and scan targets, equivalence, the early sign-off, then the
-# function checks with mutants and coverage
+# function checks with mutants and coverage, and the proof on mutant 94
 ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-function
+	$(MAKE) --no-print-directory prove-survivor-94
 
 # Hand-off views of the final block for chip integration
 VIEWS_DIR := $(BUILD_DIR)/views

@@ -13,7 +13,7 @@ if [ ${#missing[@]} -gt 0 ]; then
     DEBIAN_FRONTEND=noninteractive apt-get install -y -qq "${missing[@]}"
 fi
 
-for tool in signoff verilator yosys openroad klayout; do
+for tool in signoff verilator yosys sby openroad klayout; do
     command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
 done
 [ -d "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7" ] || { echo "missing ASAP7 platform"; exit 1; }
