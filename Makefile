@@ -14,7 +14,7 @@ PLACED_DIR := $(FLOW_WORK)/placed
 include tools/equivalence.mk
 -include scripts/checks.mk
 
-.PHONY: bench check-function prove-survivor-94 placed early ci views check-views-only signoff release
+.PHONY: bench check-function prove-survivor-94 prove-mb-count-wrap placed early ci views check-views-only signoff release
 
 # testbench, every run
 bench:
@@ -29,6 +29,12 @@ check-function:
 PROVE_FORM ?= signoff
 prove-survivor-94:
 	python3 scripts/prove_survivor_94.py --form $(PROVE_FORM) --out $(BUILD_DIR)/formal/survivor_94_$(PROVE_FORM)
+
+# unbounded proof that MB_COUNT counts packets modulo 2^32, the wrap included;
+# COUNT_FORM=saturating gives a counter that the proof must reject
+COUNT_FORM ?= design
+prove-mb-count-wrap:
+	python3 scripts/prove_mb_count_wrap.py --form $(COUNT_FORM) --out $(BUILD_DIR)/formal/mb_count_wrap_$(COUNT_FORM)
 
 # DEF and netlists of the placed database
 PLACED_VIEWS := $(PLACED_DIR)/$(TOP).def $(PLACED_DIR)/$(TOP).v $(PLACED_DIR)/$(TOP)_no_scan_out.v
@@ -49,13 +55,15 @@ early: $(PLACED_DIR)/$(TOP).def
 
 # Continuous integration, quickest first: synthesis and placement with the
 # floorplan and scan targets, equivalence, the early sign-off, then the
-# function checks with mutants and coverage, and the proof on mutant 94
+# function checks with mutants and coverage, the proof on mutant 94 and the
+# proof of MB_COUNT's wrap
 ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-function
 	$(MAKE) --no-print-directory prove-survivor-94
+	$(MAKE) --no-print-directory prove-mb-count-wrap
 
 # Hand-off views of the final block for chip integration
 VIEWS_DIR := $(BUILD_DIR)/views
