@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains of the final netlist, traced from scan_in to scan_out and held to the flow's report."""
+"""Scan chains of the final netlist, traced from scan_in to scan_out, held to the flow's report and to the 5% balance."""
 import argparse
 import re
 from collections import deque
@@ -87,6 +87,7 @@ def main():
     on_chains = set()
     plusargs = []
     problems = []
+    traced = []
     for chain in range(arguments.chains):
         port = f"scan_in[{chain}]"
         if port not in design.inputs or f"scan_out[{chain}]" not in design.outputs:
@@ -130,12 +131,19 @@ def main():
             else:
                 first = next(i for i, (a, b) in enumerate(zip(flops, report[chain]["flops"])) if a != b)
                 problems.append(f"chain {chain}: flop {first} is {flops[first]}, the report has {report[chain]['flops'][first]}")
+        traced.append(flops)
         # the shift simulation takes each chain's length and polarity
         invert = inversions % 2
         print(f"chain {chain:2d}: {len(flops)} flops, {buffers} buffers and inverters, {inversions} inversions, "
               f"scan_out {'inverted' if invert else 'true'}")
         plusargs.append(f"+chain_length_{chain}={len(flops)}")
         plusargs.append(f"+chain_invert_{chain}={invert}")
+
+    # The specification's balance: chains within 5% of each other in length
+    lengths = [len(entry) for entry in traced]
+    if min(lengths) == 0 or max(lengths) > 1.05 * min(lengths):
+        problems.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than 5%")
+    print(f"chain lengths {min(lengths)} to {max(lengths)} flops")
 
     off = scan_flops - on_chains
     print(f"scan flops {len(scan_flops)}, on the chains {len(on_chains)}")
@@ -146,7 +154,7 @@ def main():
     if problems:
         for problem in problems:
             print(problem)
-        netlist.fail("the chains of the netlist are broken or differ from the flow's report")
+        netlist.fail("the chains of the netlist are broken, unbalanced or differ from the flow's report")
     with open(arguments.out, "w") as stream:
         stream.write("\n".join(plusargs) + "\n")
 

@@ -135,6 +135,14 @@ release = true
 needs = ["build/flow/results/asap7/tavistock/base/6_final.v", "build/flow/results/asap7/tavistock/base/scan_chains.txt"]
 
 [[fault]]
+name = "unbalanced_scan_chains"
+build = "python3 tests/faults/unbalance_scan_chains.py --netlist build/flow/results/asap7/tavistock/base/6_final.v --report build/flow/results/asap7/tavistock/base/scan_chains.txt"
+command = "make check-scan CHECK_THREADS=1"
+says = "differ by more than 5%"
+release = true
+needs = ["build/flow/results/asap7/tavistock/base/6_final.v", "build/flow/results/asap7/tavistock/base/scan_chains.txt"]
+
+[[fault]]
 name = "stuck_source_bit"
 patch = "tests/faults/stuck_source_bit.patch"
 command = "make check-mbist CHECK_THREADS=1"
