@@ -6,3 +6,6 @@ run,date,commit or tree state,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,D
 06_first_signoff,2026-12-22,543cc85 with the first flow,signoff,-0.882,-1.731,-0.369,-,0,11411,"whole sign-off: 16 checks pass; crossings, electrical, slack, clocks, ir, gatesim, exceptions, sdc, structure fail"
 07_final_signoff,2026-12-23,c47b8e7,signoff,0.055,0.000,0.008,0,0,10268,"die 226.6 x 151.7 um at 54.0%; whole sign-off: 27 checks pass, crossings fails on one entry, fixed in the configuration"
 08_signoff_pass,2026-12-23,78e3e7e,signoff,0.055,0.000,0.008,0,0,10268,"SIGNOFF PASS, 28 checks; own checks pass"
+09_hold_margin,2026-12-23,c3ca484 (worktree) and 25fd781,signoff,0.047,0.000,0.013,0,0,10528,"hold repaired to 18 ps in the flow: hold +13.3 ps at FF (was +7.9), 7,762 hold buffers; whole sign-off on 25fd781 passes 28 checks, figures recorded"
+10_closure_checks,2026-12-23,1ce396f to 2d9d8cc,bench and own checks,-,-,-,-,0,-,"new bench cases pass; survivor 24 caught; check-enables fails on survivor 4; eight faults caught from a scratch configuration; DRC seeds 1 to 4 pass, 189 of 368 windows"
+11_release,2026-12-23,efd60c6 (clean checkout),release,0.047,0.000,0.013,0,0,10528,"make release: whole sign-off SIGNOFF PASS 29 checks with the lock, own checks 7 of 7, --release SIGNOFF PASS 30 checks with 10 of 10 faults caught; same DEF as run 09"
