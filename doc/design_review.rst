@@ -244,11 +244,14 @@ does with it and the run that holds it.
      - ``regs``
    * - 28
      - ``MB_COUNT`` wrapping at 2^32.
-     - Not exercised. The register is 32 bits, read-only and cleared only by
+     - Not simulated: the register is 32 bits, read-only and cleared only by
        ``rst_n``, so a wrap needs 2^32 packets, about 4.9 x 10^11 cycles.
-       The count is read exactly after fields, after ``reg_rst_n`` and after
-       BIST instead.
-     - ``regs``, ``resets``, ``mbist`` (reads only)
+       The bench reads the count exactly after fields, after ``reg_rst_n``
+       and after BIST. An unbounded proof on the core-side register unit,
+       from any count, shows that two reads differ by the packets sent
+       between them modulo 2^32, and a cover reads 2^32 - 1 and then 0; a
+       counter that stops at 2^32 - 1 fails both.
+     - ``regs``, ``resets``, ``mbist`` (reads), ``make prove-mb-count-wrap``
    * - 29
      - ``reg_clk`` at every phase of ``clk``.
      - The register and reset runs take ``reg_clk`` at 10.03 ns, so its edges

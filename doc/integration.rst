@@ -1,19 +1,25 @@
 Tavistock-MD integration
 ========================
 
-Tavistock-MD reaches the chip as one hardened ASAP7 block, 231.282 um wide and
-154.98 um tall, with signal pins on the west, east and north edges and its
-supplies on M9 straps over the whole block. ``make views`` builds every view
-from the routed layout into ``build/views/`` and checks them. The clock
-figures below are those of the current layout, and each run writes them again
-under ``build/views/reports/``.
+Tavistock-MD reaches the chip as one hardened ASAP7 block, 226.638 um wide
+and 151.740 um tall (34,390.1 um2), with signal pins on the west, east and
+north edges and its supplies on M9 straps over the whole block. ``make views``
+builds every view from the routed layout into ``build/views/``, checks them
+and writes the block's figures to ``build/views/reports/figures.txt``. Every
+layout and timing figure in this document is taken from that report, as
+``make views`` wrote it on the final layout in the clean checkout of commit
+efd60c6 that ``make release`` ran on.
 
 Outline and pins
 ----------------
 
-The core sits 1.08 um inside the die. Signals are routed on M2 to M7, and M8
-and M9 carry only the grid. The abstract obstructs every layer from M1 to M9
-over the whole outline, so the top routes nothing across the block.
+The core is 224.478 x 149.580 um (554 rows of 4,157 sites) and sits 1.080 um
+inside the die. It holds 66,206 standard cells (10,527.6 um2) besides taps and
+fillers, and the eleven memories (8,661.0 um2) stand along the north and
+south edges and in the north-east corner. Signals are routed on M2 to M7, and
+M8 and M9 carry only the grid. The abstract obstructs M1 to M9 and the four
+threshold-voltage implant layers (LVTN, LVTP, RVTN, RVTP) over the whole
+outline, so the top routes nothing across the block.
 
 .. list-table::
    :header-rows: 1
@@ -21,22 +27,22 @@ over the whole outline, so the top routes nothing across the block.
 
    * - edge
      - layer
-     - pins, in order along the edge
-     - span
+     - pins, south to north or west to east
+     - span of the pin centres
    * - west
      - M4
-     - ``bwin_``, ``src_``, ``anc_``, ``scan_in``, ``scan_en``,
-       ``test_mode``, ``clk``, ``rst_n``, ``desc_``, ``fwin_`` (606 pins)
-     - y 3.07 to 151.39 um
+     - ``bwin_`` (130), ``src_`` (66), ``anc_`` (130), ``scan_in`` and
+       ``scan_en`` (17), ``test_mode``, ``clk``, ``rst_n``, ``desc_`` (130),
+       ``fwin_`` (130), 606 pins in all
+     - y 18.444 to 148.620 um
    * - east
      - M4
-     - ``res_``, ``scan_out`` (82 pins)
-     - y 50.50 to 69.79 um
+     - ``res_`` (66), ``scan_out`` (16), 82 pins in all
+     - y 49.356 to 68.364 um
    * - north
      - M5
-     - ``reg_clk``, ``reg_rst_n``, ``reg_addr``, ``reg_req``, ``reg_wdata``,
-       ``reg_we``, ``reg_ack``, ``reg_err``, ``reg_rdata`` (86 pins)
-     - x 129.41 to 160.32 um
+     - every ``reg_`` port, 86 pins
+     - x 126.828 to 157.164 um
    * - south
      -
      - none
@@ -47,35 +53,93 @@ The ports and their meaning are in the interface description, section Ports.
 Supplies and grid
 -----------------
 
-``VDD`` and ``VSS`` are pins on M9. Each is a set of 2.0 um straps that run
-the height of the core (y 1.071 to 153.909 um), the two nets alternating every
-3 um: ``VSS`` centred at x = 2.08 + 6k um (39 straps) and ``VDD`` at
-x = 5.08 + 6k um (38 straps). An M8 mesh of the same width and pitch runs
-across them, and below it M7 straps, M5 and M6 straps at 5.4 um and the M1 and
-M2 rails. M9 is the kit's top layer, so the top can't pass over the block. It
-joins the mesh either with bumps on the straps or with M9 straps of its own
-on the same tracks, meeting the block's straps at its edge.
-
-The block is signed off with 15 bumps on a 50 um checkerboard, each a 16 um
-pad over the straps of its net. The exact feed points, every 3.2 um along each
-strap under a pad, are in ``power_sources.toml`` among the views.
+``VDD`` and ``VSS`` are pins on M9, one shape on each of their straps (37 for
+``VDD`` and 38 for ``VSS``). The M9 straps are 2.000 um wide and run the
+height of the core (y 1.071 to 150.669 um), the two nets alternating every
+3 um. ``VSS`` is centred at x = 2.080 + 6k um (up to 224.080 um) and ``VDD``
+at x = 5.080 + 6k um (up to 221.080 um). The layers below are listed in the
+table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 18 14 14 12 21 21
+
+   * - layer
+     - direction
+     - width
+     - pitch per net
+     - ``VDD`` straps
+     - ``VSS`` straps
+   * - M9
+     - vertical
+     - 2.000 um
+     - 6.000 um
+     - 37
+     - 38
+   * - M8
+     - horizontal
+     - 2.000 um
+     - 6.000 um
+     - 25
+     - 25
+   * - M7
+     - vertical
+     - 0.544 um
+     - 5.400 um
+     - 41
+     - 42
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.400 um
+     - 28
+     - 28
+   * - M5
+     - vertical
+     - 0.120 um
+     - 5.400 um
+     - 42
+     - 42
+   * - M5 over the memories
+     - vertical
+     - 0.120 um
+     - 1.080 um
+     - 103
+     - 104
+   * - M1 and M2 rails
+     - horizontal
+     - 0.018 um
+     - 0.540 um
+     - 277
+     - 278
+
+M9 is the kit's top layer, so the top can't pass over the block. It joins the
+mesh either with bumps on the straps or with M9 straps of its own on the same
+tracks, meeting the block's straps at its edge.
+
+The block is signed off with 15 bumps in three rows 50 um apart, ``VDD`` and
+``VSS`` alternating along each row and from one row to the next. Each bump
+feeds every M9 strap of its net under it, at points every 3.2 um over 12.8 um
+of the strap. That gives ``VDD`` 105 feed points under 8 bumps and ``VSS`` 100
+under 7. The points themselves are in ``power_sources.toml`` among the views,
+and the table gives the straps that each bump feeds, from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
    * - row (y, um)
-     - VDD bumps (x, um)
-     - VSS bumps (x, um)
-   * - 27.49
-     - 15.64, 115.64, 215.64
-     - 65.64, 165.64
-   * - 77.49
-     - 65.64, 165.64
-     - 15.64, 115.64, 215.64
-   * - 127.49
-     - 15.64, 115.64, 215.64
-     - 65.64, 165.64
+     - ``VDD`` bumps, straps fed (x, um)
+     - ``VSS`` bumps, straps fed (x, um)
+   * - 25.870
+     - 11.08 to 17.08, 107.08 to 119.08, 209.08 to 221.08
+     - 56.08 to 68.08, 158.08 to 170.08
+   * - 75.870
+     - 59.08 to 71.08, 161.08 to 167.08
+     - 8.08 to 20.08, 110.08 to 116.08, 206.08 to 218.08
+   * - 125.870
+     - 11.08 to 17.08, 107.08 to 119.08, 209.08 to 221.08
+     - 56.08 to 68.08, 158.08 to 170.08
 
 The specification allows a drop of 3% on each rail at 1.25 times full-load
 power. That share belongs to this block alone, measured from the bump sites
@@ -83,37 +147,136 @@ above, and sign-off holds it to 2.4% at full load because a static drop
 scales with the current. The top's bumps, package and own grid add a drop of
 their own, which must be budgeted on top of the block's.
 
-Clocks
-------
+Power and drop
+--------------
 
-``clk`` and ``reg_clk`` are asynchronous to each other. The mean arrival is
-the average latency at the block's registers, as sign-off measures it. The
-range is the one the SS model gives as its clock tree delay. It also counts
-the memories' clock pins, and its upper end is the read clock of ``u_src``.
+The power figures below come from the project's own power check
+(``make check-power``) on the release layout of commit efd60c6. It runs the final netlist
+through the testbench without cell delays, dumps its activity inside the
+windows of the ``workload``, ``quarter`` and ``idle`` runs, and reads it into
+OpenSTA with the routed parasitics at the typical corner (TT, 0.7 V, 25 C).
+Glitch power is left out. The clock network is the clock gates, the clock
+buffers and the clock pins of the flops. The macros' figure is what their
+typical Liberty states, which hardly moves with activity.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 12 40 24
+
+   * - load
+     - standard cells without the clock, mW
+     - clock network, mW
+     - macros (Liberty), mW
+     - total, mW
+   * - full load (``workload``, one MB every 114 cycles)
+     - 20.84
+     - 7.59
+     - 33.72
+     - 62.16
+   * - quarter load (``quarter``, one MB every 512 cycles)
+     - 4.88
+     - 2.28
+     - 33.70
+     - 40.86
+   * - idle (``idle``, no descriptors, buffers full)
+     - 0.08
+     - 0.53
+     - 33.70
+     - 34.31
+
+Idle and quarter load draw 2.1% and 25.2% of the standard cells' power at
+full load, against the specification's 15% and 40%.
+
+Sign-off judges the drop at 119.1 mW, the power of its own analysis of the
+workload window. That figure counts the standard cells (28.1 mW, of which
+7.5 mW is the clock network), the macros' Liberty power and, on top of it,
+the specification's fixed 5, 7 and 3 mW for each ``fakeram_256x64``,
+``fakeram_256x128`` and ``fakeregfile_64x64`` (91.0 mW for the eleven macros
+together). The memories are therefore counted twice, which makes the drop
+conservative. The static drop was computed with ideal supplies at the bump
+feed points of ``power_sources.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop at 119.1 mW
+     - scaled to 1.25 times full load
+     - specification
+     - worst place
+   * - VDD
+     - 1.57% (11.0 mV)
+     - 1.97%
+     - 3%
+     - ``u_src`` (161.1, 15.0 um)
+   * - VSS
+     - 1.20% (8.4 mV)
+     - 1.50%
+     - 3%
+     - clock buffer at (98.7, 150.1 um)
+
+A static drop scales with the current, so the scaled column is the measured
+drop times 1.25. These figures come from the whole sign-off run and the own
+checks of ``make release`` on commit efd60c6, whose run record is the
+Release run among the run records.
+
+Clocks
+------
+
+``clk`` and ``reg_clk`` are asynchronous to each other. We take the arrival at
+a register clock pin midway between its early and late arrival. The mean of
+these over the rising-edge registers is the insertion delay, which is the
+mean arrival that sign-off counts the port budgets from, and the skew is the
+spread between the earliest and the latest of them. The range in the table
+runs from the earliest early arrival to the latest late one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 11 24 24 20
 
    * - clock
      - pin
      - period
-     - mean arrival, SS / TT / FF
-     - range at SS
+     - insertion delay, SS / TT / FF
+     - register clock pins at SS
+     - skew at SS / TT / FF
    * - ``clk``
      - west
      - 1.0 ns
-     - 337 / 239 / 183 ps
-     - 312 to 667 ps
+     - 342.6 / 242.1 / 185.7 ps
+     - 13,078 pins, 290.6 to 395.3 ps
+     - 43.3 / 29.2 / 24.8 ps
    * - ``reg_clk``
      - north
      - 10 ns
-     - 197 / 135 / 101 ps
-     - 186 to 207 ps
+     - 183.2 / 125.3 / 92.5 ps
+     - 98 pins, 155.3 to 209.3 ps
+     - 18.8 / 13.5 / 10.1 ps
 
-The models hold the tree as their clock tree delay, which OpenSTA adds only
-under propagated clocks, so the top must time the block with
-``set_propagated_clock``. In scan shift every flop runs on ``clk`` at 100 MHz.
+The memories are not counted as registers. Their twelve clock pins see
+``clk`` from 317.4 to 383.6 ps at SS, the latest being ``u_fwin_p0_odd``. In
+scan shift every flop runs on ``clk`` at 100 MHz, the register port's 98
+included, with the same arrivals as in functional mode.
+
+The models hold the tree as their clock tree delay, 295.9 to 364.6 ps on
+``clk`` and 157.0 to 192.4 ps on ``reg_clk`` at SS, at the smallest input
+slew of their tables.
+OpenSTA adds it only under propagated clocks, so the top must time the block
+with ``set_propagated_clock``. The SS model gives ``clk`` a minimum period of
+957.0 ps.
+
+Inside the block the worst setup slack at SS is 43.0 ps in functional mode,
+and the worst hold slack at FF is 13.8 ps in both modes, each between two
+registers. These come from the flow's own parasitics, and sign-off, which
+extracts them again, finds a few picoseconds more or less.
+
+The 13.8 ps of hold is the internal margin that the block hands over. The
+flow repairs hold to 18 ps, which sign-off reads as about 13 ps, and a chip's
+flat timing typically reads a block's internal hold 4 to 6 ps worse than the
+block alone, so about 8 ps would remain at the top. The worst hold paths are
+scan-chain hops from one flop's output to the next flop's scan input (SI),
+with no logic between them, only a wire or a hold buffer, and functional mode
+still times them for hold (``u_mv_cost.half_cost[0][6]`` to
+``u_res_out.entry[1][221]`` is the worst in the report).
 
 Port budgets
 ------------
@@ -121,8 +284,11 @@ Port budgets
 Port times count from the mean clock arrival at the block's registers, not
 from the clock pin. A top that clocks its port registers from the same root
 must therefore give them the block's insertion delay from the table above,
-or the budgets shrink by that much. The block was closed with a
-``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output.
+or the budgets shrink by that much. The constraints among the views refer
+each port to one register clock pin, which lies 1.0 ps after the mean on
+``clk`` and 0.2 ps before it on ``reg_clk`` at SS. The block was closed with
+a ``BUFx4_ASAP7_75t_R`` driving each of its 654 inputs and 10 fF on each of
+its 120 outputs.
 
 .. list-table::
    :header-rows: 1
@@ -154,50 +320,59 @@ or the budgets shrink by that much. The block was closed with a
      - ``clk``
      - 4 ns each way (40% of the 10 ns period)
 
-Hold budgets are 0 throughout: an input may change at the mean arrival and
-no earlier. ``desc_data[127:122]`` and ``reg_wdata[7]`` are read by nothing,
-so they have no timing.
+Hold budgets are 0 throughout, so an input may change at the mean arrival
+and no earlier. ``desc_data[127:122]`` and ``reg_wdata[7]`` are read by
+nothing, so the models give them no timing.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-flop
-synchronizer inside the block, so the top times only their minimum length.
+synchronizer inside the block, followed by a plain flop that drives the reset
+tree. The minimum low times are those of the interface description, section
+Resets, which also says what each reset clears.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 20 50
+   :widths: 12 12 12 26 38
 
    * - reset
      - minimum low
      - released on
-     - in the models
+     - in the models at SS
+     - inside the block
    * - ``rst_n``
      - 50 ns
      - ``clk``
-     - setup and hold to ``clk``, hold 418 ps at SS
+     - setup -256.6 ps, hold 328.6 ps
+     - recovery slack 936.2 ps at SS against a bound of 1000 ps, no hold
+       check
    * - ``reg_rst_n``
      - 60 ns
      - ``reg_clk``
-     - setup and hold to ``reg_clk``, hold 217 ps at SS
+     - setup 8.7 ps, hold 197.8 ps
+     - setup slack 4,489.7 ps at SS, hold slack 24.4 ps at FF
 
-Inside the block the path from ``rst_n`` to its synchronizer is bounded to
-one core period, ``reg_rst_n`` keeps the register port's 5 ns, and neither
-has a removal check. The models can't carry an
-exception that ends on an internal pin, so their hold arcs on the two resets
-are removal checks that the block itself waives. Put a false path for hold to
-these two pins of the block at the top. What each reset clears is in the
-interface description, section Resets.
+The path from ``rst_n`` to its synchronizer is bounded to one core period and
+has no hold check, since the synchronizer makes the release safe. The models
+can't carry an exception that ends on an internal pin, so the hold arc on
+``rst_n`` is a check that the block itself waives, and the top should put a
+false path for hold to this pin. ``reg_rst_n`` keeps the register port's
+5 ns budget. Its removal at the synchronizer is waived too, but the block
+still times a hold path from this pin to the flop after the synchronizer
+(``u_reg_port.u_reset_sync.released_n``), so its hold arc in the models
+stays. In scan shift both resets are held high and have no timing.
 
 Scan
 ----
 
-Scan is full, on 16 chains of 822 or 823 flops, stitched by location.
-``scan_in[n]`` enters on the west edge and ``scan_out[n]`` leaves on the east.
-In functional use ``scan_en`` and ``test_mode`` must be tied to 0. For test,
-``test_mode`` at 1 bypasses the reset synchronizers and clocks the register
-port from ``clk``, and ``scan_en`` at 1 shifts and opens every clock gate. The
-tester shifts at 100 MHz with ``reg_clk`` held low and both resets held high.
+Scan is full, on 16 chains of 822 or 823 flops (13,161 in all), stitched by
+location. ``scan_in[n]`` enters on the west edge and ``scan_out[n]`` leaves on
+the east. In functional use ``scan_en`` and ``test_mode`` must be tied to 0.
+For test, ``test_mode`` at 1 bypasses the reset synchronizers and clocks the
+register port from ``clk``, and ``scan_en`` at 1 shifts and opens every clock
+gate. The tester shifts at 100 MHz with ``reg_clk`` held low and both resets
+held high.
 
 The models are written for functional mode, with ``scan_en`` and ``test_mode``
 at 0, so they have no arcs on those two pins. Shift timing at the top comes
@@ -220,7 +395,8 @@ Views
      - routed layout; the memories are empty cells
    * - abstract
      - ``tavistock.lef``
-     - pins on M4 and M5, supplies on M9, obstruction on M1 to M9
+     - pins on M4 and M5, supplies on M9, obstructions on M1 to M9 and the
+       implant layers
    * - timing models
      - ``tavistock_SS.lib``, ``tavistock_TT.lib``, ``tavistock_FF.lib``
      - ASAP7 SS, TT and FF cells, one corner each; the memories' typical view
@@ -234,18 +410,23 @@ Views
    * - constraints
      - ``tavistock_func.sdc``, ``tavistock_shift.sdc``
      - both modes as the layout resolved them, in ps and fF, each port delay
-       referred to a register clock pin near the mean arrival
+       referred to a register clock pin at the mean arrival
    * - bump feed points
      - ``power_sources.toml``
      - the points from which sign-off feeds the grid
+   * - figures
+     - ``reports/figures.txt``
+     - the layout and timing figures of this document, from the final
+       database, the views and a timing session for each corner and mode
 
 Each model is written in a session with only its own corner loaded and with
 the block's parasitics read for that corner. It uses a copy of the functional
 constraints without the input driving cell, because that cell would
 otherwise be counted into every arc. The models include the block's own
 on-chip variation (5% on cells and wires, 10% on the memories), so the top
-should not derate the block's arcs again. Their area attribute is the cell
-area (19,159 um2), not the outline: take the size from the abstract.
+should not derate the block's arcs again. Their area attribute is
+19,012.565 um2 at every corner, far below the outline, so the size must be
+taken from the abstract.
 
 ``make views`` fails unless every view is present and these hold: the
 abstract is the size of the routed die, its signal pins equal the netlist's
@@ -258,17 +439,28 @@ at the ports than the one before it (SS, TT, FF), which catches models that
 share a corner. The GDS is checked for its header only, and the two
 constraint files only for the clock and the state of ``scan_en``.
 
+The figures report is written in sessions of its own, one for the database
+and the views and then one for each corner and mode, with a single corner
+loaded in each. It fails when a figure can't be read, for example a feed
+point that lies on no M9 strap of its net, a scan chain that doesn't end at
+its own ``scan_out`` or a constraint line of a form it doesn't know. It was
+run once on each of these spoiled inputs and stopped every time: a feed point
+moved off its strap, an abstract without obstructions, a model without its
+area, a port delay of another form, a missing ``power_sources.toml`` and a
+hold false path on ``reg_rst_n`` that left the reset without timing or a
+stated reason. A broken scan chain was not tried.
+
 Estimates
 ---------
 
 The eleven memories are the kit's placeholders (``fakeram_256x64``,
 ``fakeram_256x128``, ``fakeregfile_64x64``). They have a typical Liberty view
 only, used at all three corners with a derate of 10%, and an abstract with no
-layout behind it. Every path through a memory, the upper end of the clock range
-and the block's power are therefore estimates.
-Sign-off counts a fixed power for each memory in the drop analysis (5, 7 and
-3 mW), and this too is an estimate. A top signed off from these views must
-declare the three memories as macros again, since the block's GDS holds them
-as empty cells. The models leave out exceptions that end inside the block,
-so they are pessimistic on the paths that those exceptions cover, the two
-reset hold arcs above among them.
+layout behind it. Every path through a memory, the memories' clock arrivals
+and the block's power are therefore estimates. Sign-off counts a fixed power
+for each memory in the drop analysis (5, 7 and 3 mW, from the specification's
+limits in ``signoff/tavistock.limits.toml``), and this too is an estimate. A
+top signed off from these views must declare the three memories as macros
+again, since the block's GDS holds them as empty cells. The models leave out
+exceptions that end inside the block, so they are pessimistic on the paths
+that those exceptions cover, the hold arc of ``rst_n`` among them.
