@@ -50,7 +50,7 @@ runs/own_checks.txt), except where the row names another source.
 
 ## Status
 
-The design is signed off and released as 1.0. `make release` on a clean
+The design is signed off and released as 1.0 (tag `v1.0`). `make release` on a clean
 checkout of commit efd60c6 rebuilt every stage from synthesis to GDS and
 the views, and ended with exit 0: the whole sign-off `SIGNOFF PASS
 tavistock: 29 passed` (the lock compared), all seven own checks passed, and
@@ -59,7 +59,7 @@ ten planted faults caught (runs/11_release.rst). No item stands in
 `signoff/pending`, and no ECO was needed, since the routed database met
 every target.
 
-Closed at this commit: every check of the whole sign-off, the release bars
+Closed at commit efd60c6: every check of the whole sign-off, the release bars
 with ten planted faults (at least one for each of the project's own
 checks), the seven own checks, the reset release edges, late parameter
 writes, `GEOMETRY` writes in flight, same-cycle writes, every `reg_clk`
