@@ -13,6 +13,7 @@ PLACED_DIR := $(FLOW_WORK)/placed
 
 include tools/equivalence.mk
 -include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: bench check-function prove-survivor-94 prove-mb-count-wrap placed early ci views check-views-only signoff release
 
