@@ -28,3 +28,7 @@ VIEW_EXE ?= $(shell command -v openroad)
 # Messages that mean a constraint named nothing
 SYNTH_UNMATCHED := SDC-002
 PNR_UNMATCHED := STA-0349|STA-0363|STA-0366|STA-0471
+
+# Messages that mean a constraint lost the objects that it named: an
+# exception dropped with its last object, or left out when written
+PNR_DROPPED := STA-3294|STA-3158
