@@ -51,6 +51,20 @@ CTS_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,cts_pre.tcl cts_post.tcl modes.tcl) $
 ROUTE_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,modes.tcl route_report.tcl) $(FUNC_SDC) $(SHIFT_SDC)
 GDS_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,final_pre.tcl)
 
+# Each stage's written constraints keep every exception of the functional
+# ones, object by object from the first stage on, and no stage log tells of
+# a constraint that named nothing or lost its objects. The shift mode is
+# never written to a stage file, so an exception there fails the check.
+STAGE_CHECK = python3 $(PROJECT_DIR)/scripts/stage_sdc_exceptions.py \
+    --constraints $(FUNC_SDC) --other-mode $(SHIFT_SDC) \
+    --messages '$(PNR_UNMATCHED)|$(PNR_DROPPED)' --reference $(RESULTS)/1_synth.sdc
+STAGE_SDC := 1_synth.sdc 2_1_floorplan.sdc 2_floorplan.sdc 3_place.sdc 4_cts.sdc \
+    5_1_grt.sdc 5_route.sdc 6_1_fill.sdc 6_final.sdc
+
+# stage check: $(call check_stage,LOG PREFIX,SDC FILES). A failed check
+# removes the stage's target, so that the next run does not pass over it.
+check_stage = $(STAGE_CHECK) $(addprefix $(RESULTS)/,$(2)) --log $(LOGS)/$(1)_*.log || { rm -f $@; exit 1; }
+
 # stamp: $(call stamp_rule,NAME,FILES,TEXT)
 define stamp_rule
 $(STAMP_DIR)/$(1).sha: $(2) FORCE
@@ -87,9 +101,9 @@ $(RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
-	@if grep -E '$(PNR_UNMATCHED)' $(LOGS)/1_synth.log; then \
-	    echo "floorplan: a constraint names nothing"; exit 1; fi
+	$(call check_stage,1,1_synth.sdc)
 	$(ORFS) do-floorplan
+	$(call check_stage,2,2_1_floorplan.sdc 2_floorplan.sdc)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -98,6 +112,7 @@ $(eval $(call stamp_rule,place,$(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(PLACE
 
 $(RESULTS)/3_place.odb: $(STAMP_DIR)/place.sha
 	$(ORFS) do-place
+	$(call check_stage,3,3_place.sdc)
 
 place: $(RESULTS)/3_place.odb
 
@@ -106,6 +121,7 @@ $(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb $(FLOW_CONFIG) $(CTS_SCRIPTS
 
 $(RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sha
 	$(ORFS) do-cts
+	$(call check_stage,4,4_cts.sdc)
 
 cts: $(RESULTS)/4_cts.odb
 
@@ -114,6 +130,7 @@ $(eval $(call stamp_rule,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(ROUTE_SCRIP
 
 $(RESULTS)/5_route.odb: $(STAMP_DIR)/route.sha
 	$(ORFS) do-route
+	$(call check_stage,5,5_1_grt.sdc 5_route.sdc)
 
 route: $(RESULTS)/5_route.odb
 
@@ -122,6 +139,7 @@ $(eval $(call stamp_rule,gds,$(RESULTS)/5_route.odb $(FLOW_CONFIG) $(GDS_SCRIPTS
 
 $(RESULTS)/6_final.gds: $(STAMP_DIR)/gds.sha
 	$(ORFS) do-finish
+	$(call check_stage,6,6_1_fill.sdc 6_final.sdc)
 	$(ORFS) do-gds
 	mkdir -p $(FLOW_WORK)/final
 	cp $(RESULTS)/6_final.def $(FLOW_WORK)/final/$(TOP).def
@@ -153,3 +171,10 @@ check-floorplan-db:
 	$(check_floorplan)
 
 ci-flow: check-floorplan check-power-sources
+
+# The stage check on every stage file and log as they are, with nothing
+# rebuilt. STAGE_ALLOW names a known loss of the frozen 1.0 layout, which
+# the check lists with its reason.
+.PHONY: check-stage-sdc-db
+check-stage-sdc-db:
+	$(STAGE_CHECK) $(addprefix --allow ,$(STAGE_ALLOW)) $(addprefix $(RESULTS)/,$(STAGE_SDC)) --log $(LOGS)/[1-6]_*.log

@@ -32,7 +32,7 @@ proc is_tied {iterm} {
     return [expr {[llength [$net getBTerms]] == 0}]
 }
 
-set swapped 0
+set swaps {}
 set kept {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -50,6 +50,20 @@ foreach inst [$block getInsts] {
     if {$twin eq "NULL"} {
         error "scan_swap: no $twin_name in the libraries"
     }
+    lappend swaps $inst $twin
+}
+
+# An exception loses a flop with its old instance and is dropped once it
+# names nothing, so every exception that names the flops is taken back here.
+# They come again whole from the constraints read after the swap.
+set old_flops [get_cells [lmap {inst twin} $swaps {$inst getName}]]
+unset_path_exceptions -from $old_flops
+unset_path_exceptions -through $old_flops
+unset_path_exceptions -to $old_flops
+
+set swapped 0
+foreach {inst twin} $swaps {
+    set twin_name [$twin getName]
     # The scan twin has more pins, so the cell is made anew on the same nets
     set name [$inst getName]
     set connections {}
@@ -119,5 +133,5 @@ foreach inst [$block getInsts] {
 }
 puts "scan_swap: $gates clock gates, $retied of them moved from a tie to scan_en"
 
-# Constraints that named the old flops went with them, so they are read again
+# every exception again, on the new flops
 read_sdc $::env(FLOW_SDC)
