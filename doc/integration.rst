@@ -219,6 +219,110 @@ drop times 1.25. These figures come from the whole sign-off run and the own
 checks of ``make release`` on commit efd60c6, whose run record is the
 Release run among the run records.
 
+Memory accesses
+---------------
+
+Memory power can be budgeted per MB from the accesses of the eleven macros.
+In a long run at full load every MB writes one window column into each of the
+eight window banks (32 words a bank), one source MB into ``u_src`` (32 words)
+and one anchor word. It reads 96 source words, its own anchor word and, in
+each window bank, one or two words for every reference row of a pass that the
+bank serves, which depends on the vectors. The anchor words go to
+``u_anchor_0`` and ``u_anchor_1`` by alternate pairs of MB rows, so over a
+field each of the two takes about half a read and half a write per MB.
+``u_src`` has separate read and write ports, and a read and a write in the
+same cycle each cost their own energy.
+
+``make check-enables`` runs the final netlist through the ``workload`` run
+(one field of two rows of 120 MBs, every stream at full rate and every result
+taken at once). It counts the rising ``clk`` edges at which each macro is
+read- or write-enabled between the last beats of packets 119 and 239, which is
+the work of MBs 120 to 239, and fails if a macro is enabled more often than
+the reference model accesses it. The model counts each MB's reads with that
+MB. A fill is counted with the MB in whose packet interval it lands at the
+latest: window column ``n`` with MB ``n-4``, source MB ``s`` with MB ``s-1``,
+and an anchor word within a few MBs of the read that frees its half of the
+ping-pong. A run whose streams are slower lands fills later than counted, and
+the check then fails rather than passes.
+
+The table gives reads and writes per MB of the window. The measured counts
+are those of ``make check-enables`` on the final netlist of commit efd60c6.
+The model's counts are those that the check prints for the same netlist with
+the current reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - model, reads + writes
+     - measured, reads + writes
+     - reason for the difference
+   * - ``u_fwin_p0_even``
+     - 51.62 + 30.93
+     - 51.37 + 30.93
+     - 30 reads of MB 120 come before the window.
+   * - ``u_fwin_p0_odd``
+     - 51.46 + 30.93
+     - 51.21 + 30.93
+     - 30 reads of MB 120 come before the window.
+   * - ``u_fwin_p1_even``
+     - 41.01 + 30.93
+     - 41.01 + 30.71
+     - 27 polarity 1 beats of column 124 are written before the window.
+   * - ``u_fwin_p1_odd``
+     - 40.53 + 30.93
+     - 40.53 + 30.71
+     - 27 polarity 1 beats of column 124 are written before the window.
+   * - ``u_bwin_p0_even``
+     - 49.56 + 30.93
+     - 49.43 + 30.93
+     - 15 reads of MB 120 come before the window, since this bank serves one
+       word a row at its vector.
+   * - ``u_bwin_p0_odd``
+     - 51.93 + 30.93
+     - 51.68 + 30.93
+     - 30 reads of MB 120 come before the window.
+   * - ``u_bwin_p1_even``
+     - 41.96 + 30.93
+     - 41.96 + 30.71
+     - 27 polarity 1 beats of column 124 are written before the window.
+   * - ``u_bwin_p1_odd``
+     - 42.12 + 30.93
+     - 42.12 + 30.71
+     - 27 polarity 1 beats of column 124 are written before the window.
+   * - ``u_anchor_0``
+     - 1.00 + 0.00
+     - 0.99 + 0.00
+     - MB 120 reads its anchor word before the window, and every anchor word
+       of the run is stored within the first five MBs.
+   * - ``u_anchor_1``
+     - 0.00 + 0.00
+     - 0.00 + 0.00
+     - The workload's two rows are a single pair, which lives in
+       ``u_anchor_0``.
+   * - ``u_src``
+     - 96.00 + 31.73
+     - 95.89 + 31.58
+     - 13 source reads of MB 120 and 18 beats of source MB 121 come before
+       the window. The 15,297 accesses take 12,097 enabled cycles (100.81 per
+       MB), because 3,200 writes share a cycle with a read.
+
+All differences come from the edges of the window. MB 120 starts during the
+last read cycles of MB 119, about 30 cycles before packet 119 leaves, so its
+anchor read and the first 15 reference rows of its pass 1, which reads
+polarity 0, fall before the window. The fills run ahead of the MBs. Columns
+up to 123, source MBs up to 120 and the whole field's anchor words are
+stored before MB 120 starts, and the run sends nothing beyond MB 239, so the
+window holds 116 columns and 119 source MBs of writes and no anchor write.
+The polarity 1 banks are the first to be filled in a column, which is why
+they alone show part of column 124 before the window.
+
+Over the whole run, from the end of the power-up reset to the last packet,
+the netlist's counts equal the model's in reads and in writes for every
+macro. ``u_fwin_p0_even``, for example, sees 12,502 reads and 7,680 writes,
+``u_src`` 23,040 reads and 7,680 writes, and ``u_anchor_0`` 240 of each. These totals come from the same netlist testbench with its
+counting window opened from 20 ns to the end of the run.
+
 Clocks
 ------
 

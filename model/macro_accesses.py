@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reads and writes of each SRAM macro per MB, as the specification's passes and fills make them."""
+"""Reads and writes of each SRAM macro per MB, as the specification's passes make them and the fills land."""
 
 import argparse
 import sys
@@ -14,6 +14,8 @@ ROWS_PER_PASS = 19
 SOURCE_WORDS = 32
 WINDOW_ROWS = 32
 COLUMN_BEATS = 2 * WINDOW_ROWS
+MB_CYCLES = 3 * 2 * ROWS_PER_PASS
+ANCHOR_WORD_CYCLES = 3
 
 WINDOW_MACROS = [f"u_{side}win_p{pol}_{bank}" for side in "fb" for pol in (0, 1) for bank in ("even", "odd")]
 MACROS = WINDOW_MACROS + ["u_anchor_0", "u_anchor_1", "u_src"]
@@ -35,8 +37,8 @@ def row_reads(k, width_mb, vx):
     return len(on_picture) - odd, odd
 
 
-def mb_accesses(desc_word, anchor_word, params, k, width_mb, pair):
-    """{macro: [reads, writes]} of one MB, its own column, source MB and anchor word included."""
+def mb_reads(desc_word, anchor_word, params, k, width_mb, pair):
+    """{macro: [reads, writes]} of one MB's own reads, with no writes."""
     desc = model.decode_descriptor(desc_word)
     field_pol = params.field_pol
     counts = {name: [0, 0] for name in MACROS}
@@ -59,13 +61,32 @@ def mb_accesses(desc_word, anchor_word, params, k, width_mb, pair):
             counts[f"u_{side}win_p{pol}_odd"][0] += ROWS_PER_PASS * odd
     counts["u_src"][0] += len(passes) * SOURCE_WORDS
     counts[f"u_anchor_{pair % 2}"][0] += 1
-
-    # Fills. A window beat writes both banks of one polarity.
-    for name in WINDOW_MACROS:
-        counts[name][1] += WINDOW_ROWS
-    counts["u_src"][1] += SOURCE_WORDS
-    counts[f"u_anchor_{pair % 2}"][1] += 1
     return counts
+
+
+class Walk:
+    """MB positions in stream order, each advanced with the geometry of its own MB."""
+
+    def __init__(self, block):
+        self.block = block
+        self.k = self.r = self.pair = self.rows_in_pair = self.place = 0
+
+    def step(self):
+        """(k, pair, place in the pair) of the next MB."""
+        # A pair of rows ends after two rows, or after one at the end of a field
+        if self.k == 0:
+            if self.rows_in_pair == 2 or (self.r == 0 and self.rows_in_pair == 1):
+                self.pair += 1
+                self.rows_in_pair = 0
+                self.place = 0
+            self.rows_in_pair += 1
+        position = (self.k, self.pair, self.place)
+        self.place += 1
+        self.k += 1
+        if self.k == self.block.width_mb:
+            self.k = 0
+            self.r = (self.r + 1) % self.block.height_mb
+        return position
 
 
 def read_hex(path, depth):
@@ -95,7 +116,8 @@ def read_hex(path, depth):
 
 
 class Run:
-    """One run of the bench: each released MB's accesses, the stream lengths and the packet figures."""
+    """One run of the bench: each released MB's reads and the fills of its packet interval, the streams and the
+    packet figures."""
 
     def __init__(self, folder, test):
         folder = Path(folder)
@@ -104,14 +126,17 @@ class Run:
                         for stream in range(5)]
         names = {number: name for name, number in cases.FIGURES.items()}
         block = model.Block()
+        walk = Walk(block)
         self.mbs = []
+        self.pairs = []
         self.figures = {}
-        k = r = 0
-        pair = rows_in_pair = 0
         for index, word in enumerate(commands):
             op = (word >> 96) & 0xFF
             a, b, c = (word >> 64) & 0xFFFFFFFF, (word >> 32) & 0xFFFFFFFF, word & 0xFFFFFFFF
             if op == cases.OP_END:
+                while len(self.pairs) < len(self.streams[cases.S_ANC]):
+                    self.pairs.append(walk.step()[1:])
+                self.add_fills()
                 return
             if op == cases.OP_REGWR and a & 0xFFFF != model.ADDR_CONTROL:
                 block.write(a & 0xFFFF, b)
@@ -120,22 +145,12 @@ class Run:
                     m = len(self.mbs)
                     if m >= len(self.streams[cases.S_ANC]):
                         raise ValueError(f"{test}: MB {m} has no anchor word")
-
-                    # A pair of rows ends after two rows, or after one at the end of a field
-                    if k == 0:
-                        if rows_in_pair == 2 or (r == 0 and rows_in_pair == 1):
-                            pair += 1
-                            rows_in_pair = 0
-                        rows_in_pair += 1
-
+                    k, pair, place = walk.step()
+                    self.pairs.append((pair, place))
                     desc_word = self.streams[cases.S_DESC][m]
                     params = block.sets[model.decode_descriptor(desc_word)["param_set"]]
-                    self.mbs.append(mb_accesses(desc_word, self.streams[cases.S_ANC][m], params, k,
-                                                block.width_mb, pair))
-                    k += 1
-                    if k == block.width_mb:
-                        k = 0
-                        r = (r + 1) % block.height_mb
+                    self.mbs.append(mb_reads(desc_word, self.streams[cases.S_ANC][m], params, k,
+                                             block.width_mb, pair))
             elif op == cases.OP_FIGURE:
                 if a not in names:
                     raise ValueError(f"{test}: command {index} names figure {a}, which has no name")
@@ -143,6 +158,51 @@ class Run:
             elif op not in PASSIVE and op != cases.OP_LIMIT:
                 raise ValueError(f"{test}: command {index} (code {op}) is not modelled")
         raise ValueError(f"{test}: the command file ends without an end command")
+
+    def add_fills(self):
+        """Adds every write that the streams make, each to the MB whose packet interval holds it.
+
+        MB m's interval runs from the last beat of packet m-1 to that of packet m. A fill goes to the last interval
+        that it can reach with the streams at full rate and every result taken at once, as in the workload. Then
+        MB m+1 starts before packet m leaves, and every interval is at least MB_CYCLES long. A fill that lands
+        later than its interval falls outside the count, and the check then fails rather than passes.
+        """
+        count = len(self.mbs)
+        if not count:
+            return
+
+        def add(mb, name):
+            self.mbs[min(max(mb, 0), count - 1)][name][1] += 1
+
+        # Column n waits for MB n-5's last window read and is complete before MB n-3 starts
+        for stream, side in ((cases.S_FWIN, "f"), (cases.S_BWIN, "b")):
+            for beat in range(len(self.streams[stream])):
+                column, row = divmod(beat, COLUMN_BEATS)
+                if column - 5 < count:
+                    pol = 1 if row < WINDOW_ROWS else 0
+                    add(column - 4, f"u_{side}win_p{pol}_even")
+                    add(column - 4, f"u_{side}win_p{pol}_odd")
+
+        # Source MB s waits for MB s-2's last source read and is complete before MB s starts
+        for beat in range(len(self.streams[cases.S_SRC])):
+            source = beat // SOURCE_WORDS
+            if source - 2 < count:
+                add(source - 1, "u_src")
+
+        # Pairs 0 and 1 have room from the start, and pair p once the last MB of pair p-2 has read its word, in
+        # the interval before that MB's own. The stream then stores one word in at most three cycles, counted
+        # from the start for pairs 0 and 1, since pair 1 queues behind pair 0. A later pair finds the one before
+        # it long stored. Word m is stored before MB m starts in any case.
+        last_of_pair = {pair: m for m, (pair, _) in enumerate(self.pairs)}
+        for m, (pair, place) in enumerate(self.pairs):
+            if pair < 2:
+                opened, place = 0, m
+            elif last_of_pair[pair - 2] < count:
+                opened = last_of_pair[pair - 2] - 1
+            else:
+                continue
+            lead = -(-ANCHOR_WORD_CYCLES * (place + 1) // MB_CYCLES)
+            add(min(opened + lead, m - 1), f"u_anchor_{pair % 2}")
 
     def packet_of(self, figure):
         """The packet whose last beat gives a figure's time."""
