@@ -67,7 +67,9 @@ ci:
 	$(MAKE) --no-print-directory prove-mb-count-wrap
 
 # Hand-off views of the final block for chip integration
-VIEWS_DIR := $(BUILD_DIR)/views
+# The ECO of a later release builds its own views from its own results
+VIEWS_RESULTS ?= $(RESULTS)
+VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_CORNERS := SS TT FF
 VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef _func.sdc _shift.sdc $(VIEWS_CORNERS:%=_%.lib))
@@ -82,7 +84,7 @@ views_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap
 
 # one session of the views script: $(call views_step,STEP,CORNER,SDC)
 views_step = env -u FLOW_SCAN_FREE VIEWS_STEP=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(2))" \
-    VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_SDC=$(3) VIEWS_SPEF=$(RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) \
+    VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb VIEWS_SDC=$(3) VIEWS_SPEF=$(VIEWS_RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) \
     $(call pnr_run,$(PROJECT_DIR)/scripts/views.tcl) > $(VIEWS_WORK)/$(1)_$(2).log 2>&1 \
     || { tail -20 $(VIEWS_WORK)/$(1)_$(2).log; rm -f $(VIEWS); exit 1; }
 
@@ -90,7 +92,7 @@ views_step = env -u FLOW_SCAN_FREE VIEWS_STEP=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS=
 # counted into every arc, so they take a copy of the functional SDC without
 # it. Each corner has a session of its own, so that no model can take
 # another corner's delays.
-$(VIEWS) &: $(RESULTS)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_DIR)/scripts/views.tcl
+$(VIEWS) &: $(VIEWS_RESULTS)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_DIR)/scripts/views.tcl
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_WORK) $(VIEWS_DIR)/reports
 	sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_MODEL_SDC)
@@ -101,10 +103,10 @@ $(VIEWS) &: $(RESULTS)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_DIR)/scrip
 	$(call views_step,model,SS,$(VIEWS_MODEL_SDC))
 	$(call views_step,model,TT,$(VIEWS_MODEL_SDC))
 	$(call views_step,model,FF,$(VIEWS_MODEL_SDC))
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(TOP).v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
-	cp $(RESULTS)/power_sources.toml $(VIEWS_DIR)/power_sources.toml
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
+	cp $(VIEWS_RESULTS)/power_sources.toml $(VIEWS_DIR)/power_sources.toml
 
 # Integration figures: the database and the views in one session, then the
 # timing in a session for each corner and mode
@@ -114,7 +116,7 @@ FIGURES_PARTS := layout_SS_func timing_SS_func timing_SS_shift timing_TT_func ti
 # one session of the figures script: $(call figures_step,STEP,CORNER,MODE)
 figures_step = env -u FLOW_SCAN_FREE FIGURES_STEP=$(1) FIGURES_CORNER=$(2) FIGURES_MODE=$(3) \
     FIGURES_OUT=$(VIEWS_WORK)/figures_$(1)_$(2)_$(3).txt VIEWS_CORNERS="$(VIEWS_CORNERS)" \
-    VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef \
+    VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_RESULTS)/6_final.spef \
     VIEWS_SDC=$(if $(filter shift,$(3)),$(SHIFT_SDC),$(FUNC_SDC)) VIEWS_DIR=$(VIEWS_DIR) \
     $(call pnr_run,$(PROJECT_DIR)/scripts/views_figures.tcl) > $(VIEWS_WORK)/figures_$(1)_$(2)_$(3).log 2>&1 \
     || { tail -20 $(VIEWS_WORK)/figures_$(1)_$(2)_$(3).log; exit 1; }
@@ -128,13 +130,13 @@ $(VIEWS_FIGURES): $(VIEWS) $(PROJECT_DIR)/scripts/views_figures.tcl
 	$(call figures_step,timing,FF,func)
 	$(call figures_step,timing,FF,shift)
 	{ echo "# $(TOP) integration figures of the final layout, from make views (scripts/views_figures.tcl)"; \
-	  echo "# database 6_final.odb, sha256 $$(sha256sum < $(RESULTS)/6_final.odb | cut -c1-16)"; \
+	  echo "# database 6_final.odb, sha256 $$(sha256sum < $(VIEWS_RESULTS)/6_final.odb | cut -c1-16)"; \
 	  cat $(FIGURES_PARTS:%=$(VIEWS_WORK)/figures_%.txt); } > $@.new
 	mv $@.new $@
 
 # the views check
 check_views = env VIEWS_DIR=$(VIEWS_DIR) VIEWS_TOP=$(TOP) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
-    VIEWS_DEF=$(RESULTS)/6_final.def $(STA_EXE) -no_init -exit $(PROJECT_DIR)/scripts/check_views.tcl
+    VIEWS_DEF=$(VIEWS_RESULTS)/6_final.def $(STA_EXE) -no_init -exit $(PROJECT_DIR)/scripts/check_views.tcl
 
 views: $(VIEWS) $(VIEWS_FIGURES)
 	$(check_views)
@@ -144,14 +146,17 @@ views: $(VIEWS) $(VIEWS_FIGURES)
 check-views-only:
 	$(check_views)
 
-# whole sign-off from a clean checkout
+# Whole sign-off from a clean checkout: the release's layout with its views,
+# sign-off and own checks, then the same for the ECO on that layout
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco-signoff
 
-# The release bars after the whole sign-off: every check, the planted faults,
-# and no open item
+# The release bars after the whole sign-off, for the release and the ECO:
+# every check, the planted faults, and no open item
 release: signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/eco1_release

@@ -8,6 +8,30 @@ synth = "build/eco/synth/tavistock.v"
 def = "build/eco/final/tavistock.def"
 gds = "build/eco/final/tavistock.gds"
 
+# The ECO starts from the released routed layout and keeps its ports, pins,
+# outline, placement and clock tree
+[frozen]
+start = "build/flow/final/tavistock.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_desc_in.channel[*", "u_seq.info_channel[*", "u_ranker.channel[*",
+          "_060021_", "_060022_", "_060023_", "_060024_", "_060025_", "_060026_",
+          "_060283_", "_060284_", "_060285_", "_060286_", "_060287_", "_060288_"]
+reason = "the eighteen channel flops are new sinks of their neighbours' clock gates; the twelve cells that gave the result queue's channel bits their constant 0 are swept, since the channel now drives those bits"
+
+# Bounds: twice what synthesis of the patch gives, 71 cells more than the
+# release's synthesis and 91 nets that the patch connects (eco/patch.py)
+[[goal]]
+figure = "cells_added"
+max = 142
+
+[[goal]]
+figure = "cells_moved"
+max = 142
+
+[[goal]]
+figure = "nets_rerouted"
+max = 182
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tavistock_func.sdc"]
