@@ -15,7 +15,7 @@ include tools/equivalence.mk
 -include scripts/checks.mk
 include eco/eco.mk
 
-.PHONY: bench check-function prove-survivor-94 prove-mb-count-wrap placed early ci views check-views-only signoff release
+.PHONY: check-eco-function bench check-function prove-survivor-94 prove-mb-count-wrap placed early ci views check-views-only signoff release
 
 # testbench, every run
 bench:
@@ -56,8 +56,8 @@ early: $(PLACED_DIR)/$(TOP).def
 
 # Continuous integration, quickest first: synthesis and placement with the
 # floorplan and scan targets, equivalence, the early sign-off, then the
-# function checks with mutants and coverage, the proof on mutant 94 and the
-# proof of MB_COUNT's wrap
+# function checks with mutants and coverage, the proof on mutant 94, the
+# proof of MB_COUNT's wrap, and the 1.1 bench on the patched RTL
 ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
@@ -65,6 +65,11 @@ ci:
 	$(MAKE) --no-print-directory check-function
 	$(MAKE) --no-print-directory prove-survivor-94
 	$(MAKE) --no-print-directory prove-mb-count-wrap
+	$(MAKE) --no-print-directory check-eco-function
+
+# the patched bench of release 1.1 on the patched RTL
+check-eco-function: eco-src
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_function
 
 # Hand-off views of the final block for chip integration
 # The ECO of a later release builds its own views from its own results
