@@ -143,8 +143,9 @@ predictors for the two directions.
      - ``param_set``
      - field parameter set used by this MB (0 or 1)
    * - [127:122]
-     - reserved
-     - ignored
+     - ``channel``
+     - 1.1: the headend's channel of this MB (0 to 63), returned with its
+       result. Reserved and ignored in 1.0.
 
 The block counts MB positions itself. After either reset, after memory BIST,
 and after the last MB of a field (column ``WIDTH - 1`` of row ``HEIGHT - 1``)
@@ -317,6 +318,10 @@ Four beats per MB, beat 0 first, in descriptor order. Unused bits are 0.
      - [45:42]
      - ``clamped``
      - F0, F1, B0, B1 (bit 42 upwards) were clamped to the window reach
+   * - 3
+     - [51:46]
+     - ``channel``
+     - 1.1: copy of the descriptor's ``channel``. 0 in 1.0.
 
 Vectors of the best mode in beat 1 are the clamped ones that were scored. For
 the direct mode they are the direct vectors with ``dir_pol`` as polarity. A

@@ -454,3 +454,25 @@ its own tree behind the clock select. In the flow the scan shift mode is
 loaded beside the functional one from the clock tree on, so hold repair
 covers both. The register port's 96 flops lead chain 15, so that a shift
 from them into the earlier-clocked core flops is safe for hold.
+
+Release 1.1: the channel
+------------------------
+
+The headend time-multiplexes about 30 channels through the block, and from
+1.1 each result carries its MB's channel, so the stage downstream need not
+track the descriptor order. Descriptor bits [127:122] (reserved in 1.0) hold
+the channel, and beat 3 of the result returns it in bits [51:46]. Nothing
+else at the ports or registers changes, and the cycles, latency, throughput,
+reset and BIST behaviour are those of 1.0.
+
+The channel travels with ``field_start``. ``desc_in`` holds it with the other
+descriptor fields, ``mb_seq`` copies it into ``info_channel`` when the MB
+starts, and ``ranker`` takes it at ``info_valid`` and packs it into beat 3.
+The result queue already held the bits, as constant zeros. That is 18 new
+flops behind the clock gates of their neighbours.
+
+1.1 is made as an ECO on the routed layout of 1.0, not as a new layout. The
+RTL and bench changes are patches in ``eco/`` that the build applies to a
+copy of the sources, so that the 1.0 sources still rebuild the released
+layout unchanged. The ECO's steps and figures are in the README and the
+release note.
