@@ -165,15 +165,7 @@ dict for {name loads} $released_nets {
     set centre_y [expr {$sum_y / [llength $loads]}]
     set best ""
     set best_distance 0
-    set roots [list [$block findNet $name]]
-    if {[dict exists $eco_equivalents $name]} {
-        lappend roots {*}[dict get $eco_equivalents $name]
-    }
-    set candidates {}
-    foreach root $roots {
-        lappend candidates {*}[same_value_nets $root]
-    }
-    foreach candidate $candidates {
+    foreach candidate [same_value_nets [$block findNet $name]] {
         set driver [driver_of $candidate]
         if {$driver eq "" || ![$driver isPlaced]} {
             continue

@@ -233,25 +233,17 @@ def main():
     if outputs_changed or macro_pins_changed:
         fail(f"outputs or macro pins changed, which this patch does not handle: {outputs_changed + macro_pins_changed}")
 
-    # Nets of the released netlist by what they compute, for reuse: a net
-    # driven by a cell that the layout still holds
+    # The cones are copied whole, back to registers, ports and macros. Matching
+    # released nets by simulated value alone proved unsafe: distinct gates can
+    # agree on every pattern.
     layout = nl.read(args.layout)
-    reuse = {}
-    for net, drivers in base.netlist.drivers.items():
-        instance, pin = drivers[0]
-        if instance is None or base.kind(instance) != "logic" or instance.name not in layout.instances:
-            continue
-        if layout.instances[instance.name].master.split("x")[0] != instance.master.split("x")[0]:
-            continue
-        reuse.setdefault(base.signature(net), []).append((instance.name, pin))
     missing = [name for name in base_registers if name not in layout.instances]
     if missing:
         fail(f"registers of the released netlist missing from the layout: {' '.join(missing[:10])}")
 
-    # cones of the added and changed registers, up to reusable nets
+    # cones of the added and changed registers
     cells = {}
     boundary = {}
-    equivalents = {}
     targets = [(name, pin) for name in added + changed for pin in patched.data_pins(patched_registers[name])]
     work = [patched_registers[name].pins[pin] for name, pin in targets]
     seen = set()
@@ -291,9 +283,12 @@ def main():
         if kind == "tie":
             boundary[net] = ("const", "1" if instance.master.startswith("TIEHI") else "0")
             continue
-        if signature in reuse and signature not in (0, PATTERN_MASK):
-            boundary[net] = ("reuse",) + reuse[signature][0]
-            equivalents[reuse[signature][0]] = reuse[signature][1:40]
+        # the synthesis netlist's fanout buffers are not copied: their loads
+        # take the buffered net, and the layout gives them drivers of their own
+        if re.match(r"^(BUF|HB)", instance.master):
+            source = instance.pins["A"]
+            boundary[net] = ("alias", source)
+            work.append(source)
             continue
         cells[instance.name] = instance
         for p, n in instance.pins.items():
@@ -377,12 +372,6 @@ def main():
         instance = patched_registers[name]
         for pin in patched.data_pins(instance):
             lines.append(f"eco_reconnect {{{layout_name(name)}}} {pin} {net_ref(instance.pins[pin])}")
-    # other released nets with the same value, for the placement step to
-    # pick the nearest
-    for (name, pin), others in sorted(equivalents.items()):
-        if others:
-            pairs = " ".join(f"{{{layout_name(n)}}} {p}" for n, p in others)
-            lines.append(f"eco_equivalent {{{layout_name(name)}}} {pin} {{{pairs}}}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 
     # summary
@@ -394,7 +383,6 @@ def main():
         "registers_changed": changed,
         "logic_cells": len(cells),
         "logic_masters": dict(sorted(counts.items())),
-        "reused_nets": sum(1 for entry in boundary.values() if entry[0] == "reuse"),
         "ports": sorted({entry[1] for entry in boundary.values() if entry[0] == "port"}),
         "clock_neighbours": clock_neighbours,
         "base_cells": len(base.netlist.instances),
@@ -404,7 +392,7 @@ def main():
     }
     Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
     print(f"eco patch: {len(added)} registers added, {len(changed)} changed, {len(cells)} logic cells, "
-          f"{summary['reused_nets']} nets reused, synthesis {summary['base_cells']} -> {summary['patched_cells']} cells")
+          f"synthesis {summary['base_cells']} -> {summary['patched_cells']} cells")
 
 
 if __name__ == "__main__":

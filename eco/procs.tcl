@@ -192,16 +192,3 @@ proc eco_sweep {} {
     }
 }
 
-# Released nets that carry the value of a reused net, by its driver's pin
-set eco_equivalents {}
-proc eco_equivalent {name pin others} {
-    set net [eco_pin_net $name $pin]
-    set nets {}
-    foreach {other other_pin} $others {
-        set inst [[ord::get_db_block] findInst $other]
-        if {$inst ne "NULL" && [[$inst findITerm $other_pin] getNet] ne "NULL"} {
-            lappend nets [[$inst findITerm $other_pin] getNet]
-        }
-    }
-    dict set ::eco_equivalents [$net getName] $nets
-}
