@@ -15,7 +15,7 @@ include tools/equivalence.mk
 -include scripts/checks.mk
 include eco/eco.mk
 
-.PHONY: check-eco-function bench check-function prove-survivor-94 prove-mb-count-wrap placed early ci views check-views-only signoff release
+.PHONY: prove-survivor-99 check-eco-function bench check-function prove-survivor-94 prove-mb-count-wrap placed early ci views check-views-only signoff release
 
 # testbench, every run
 bench:
@@ -30,6 +30,13 @@ check-function:
 PROVE_FORM ?= signoff
 prove-survivor-94:
 	python3 scripts/prove_survivor_94.py --form $(PROVE_FORM) --out $(BUILD_DIR)/formal/survivor_94_$(PROVE_FORM)
+
+# unbounded proof that mutant 99 of the 1.1 sign-off's draw changes no packet
+# of ranker on the patched RTL; RANK_FORM=scored gives a mutant that the
+# proof must reject
+RANK_FORM ?= signoff
+prove-survivor-99: $(ECO_SRC)/design.json
+	python3 scripts/prove_survivor_99.py --form $(RANK_FORM) --rtl $(ECO_SRC)/rtl --out $(BUILD_DIR)/formal/survivor_99_$(RANK_FORM)
 
 # unbounded proof that MB_COUNT counts packets modulo 2^32, the wrap included;
 # COUNT_FORM=saturating gives a counter that the proof must reject
@@ -57,7 +64,8 @@ early: $(PLACED_DIR)/$(TOP).def
 # Continuous integration, quickest first: synthesis and placement with the
 # floorplan and scan targets, equivalence, the early sign-off, then the
 # function checks with mutants and coverage, the proof on mutant 94, the
-# proof of MB_COUNT's wrap, and the 1.1 bench on the patched RTL
+# proof of MB_COUNT's wrap, and the 1.1 bench and the proof on its mutant 99
+# on the patched RTL
 ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
@@ -66,6 +74,7 @@ ci:
 	$(MAKE) --no-print-directory prove-survivor-94
 	$(MAKE) --no-print-directory prove-mb-count-wrap
 	$(MAKE) --no-print-directory check-eco-function
+	$(MAKE) --no-print-directory prove-survivor-99
 
 # the patched bench of release 1.1 on the patched RTL
 check-eco-function: eco-src

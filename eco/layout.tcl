@@ -349,6 +349,20 @@ foreach flop $eco_registers {
         puts $endpoints "[[$pin getInst] getName] SI"
     }
 }
+# The flops that share a clock net with a new flop see that net's clock
+# later, so their hold is checked again too
+foreach flop $eco_registers {
+    foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+        set sink [$iterm getInst]
+        if {[$iterm isInputSignal] && $sink ne $flop && [[$sink getMaster] isSequential]} {
+            foreach pin {D SI} {
+                if {[$sink findITerm $pin] ne "NULL"} {
+                    puts $endpoints "[$sink getName] $pin"
+                }
+            }
+        }
+    }
+}
 foreach line [split [string trim [read [open [file join $eco_dir patch.tcl]]]] "\n"] {
     if {[regexp {^eco_reconnect \{([^\}]+)\} (\S+)} $line -> name pin]} {
         puts $endpoints "$name $pin"

@@ -13,6 +13,10 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
+# Extracted wires reach the timer through a parasitics file
+write_spef $::env(RESULTS_DIR)/2_eco_routed.spef
+read_spef $::env(RESULTS_DIR)/2_eco_routed.spef
+
 source_env_var_if_exists FASTROUTE_TCL
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -24,7 +28,7 @@ foreach inst [$block getInsts] {
 
 set endpoints {}
 set stream [open [file join $::env(RESULTS_DIR) eco_endpoints.txt]]
-foreach line [split [string trim [read $stream]] "\n"] {
+foreach line [lsort -unique [split [string trim [read $stream]] "\n"]] {
     lappend endpoints $line
 }
 close $stream
