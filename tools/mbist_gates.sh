@@ -8,11 +8,18 @@ netlist=${1:-}
 [ -f "$netlist" ] || { echo "FAIL: no netlist ${netlist:-given}"; exit 1; }
 command -v poppy >/dev/null || { echo "FAIL: poppy not found"; exit 1; }
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
-folder=build/checks/mbist
+
+# The testbench runs from the project root, as sign-off runs it, and reads
+# the cases of its own source tree from there; every other path is a full one
+netlist=$(realpath -sm "$netlist")
+source_tree=$(realpath -sm "${CHECKS_SRC:-.}")
+[ -d "$source_tree/tests/cases" ] || { echo "FAIL: no cases in $source_tree/tests/cases"; exit 1; }
+folder=$(realpath -sm "${CHECKS_DIR:-build/checks}")/mbist
 mkdir -p "$folder"
 
 python3 scripts/gate_models.py --netlist "$netlist" --kit "$platform/verilog/stdcell" --out "$folder/cells.v"
-printf '%s\n' "$folder/cells.v" "$netlist" tb/models/*.sv tb/tavistock_tb.sv > "$folder/files.f"
+printf '%s\n' "$folder/cells.v" "$netlist" "$source_tree"/tb/models/*.sv "$source_tree/tb/tavistock_tb.sv" \
+    > "$folder/files.f"
 
 # The clean run must pass BIST, and the runs with a stuck bit must see it fail
 declare -A runs=(
@@ -26,8 +33,9 @@ for name in mbist mbist_anchor mbist_src; do
     status=0
     start=$(date +%s)
     # shellcheck disable=SC2086
-    timeout 600 poppy sim -f "$folder/files.f" --top tavistock_tb --threads "${THREADS:-4}" \
-        --build-threads "${THREADS:-4}" -nospecify ${runs[$name]} +period_ns=1 > "$log" 2>&1 || status=$?
+    (cd "$root" && exec timeout 600 poppy sim -f "$folder/files.f" --top tavistock_tb \
+        --threads "${THREADS:-4}" --build-threads "${THREADS:-4}" -nospecify ${runs[$name]} +period_ns=1) \
+        > "$log" 2>&1 || status=$?
     last=$(grep -v -e '^FIGURE ' -e '^\s*$' -e 'warning' "$log" | tail -1)
     if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
         verdict=PASS

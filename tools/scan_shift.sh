@@ -10,7 +10,8 @@ report=${2:-}
 [ -f "$report" ] || { echo "FAIL: no chain report ${report:-given}"; exit 1; }
 command -v poppy >/dev/null || { echo "FAIL: poppy not found"; exit 1; }
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
-folder=build/checks/scan
+source_tree=$(realpath -sm "${CHECKS_SRC:-.}")
+folder=$(realpath -sm "${CHECKS_DIR:-build/checks}")/scan
 mkdir -p "$folder"
 
 # Chains, lengths and polarities from the netlist
@@ -19,7 +20,8 @@ python3 scripts/scan_chains.py --netlist "$netlist" --report "$report" --chains 
 
 # The kit's own cell models, four-state
 python3 scripts/gate_models.py --netlist "$netlist" --kit "$platform/verilog/stdcell" --out "$folder/cells.v"
-printf '%s\n' "$folder/cells.v" "$netlist" tb/models/*.sv tests/scan/scan_top.sv > "$folder/files.f"
+printf '%s\n' "$folder/cells.v" "$netlist" "$source_tree"/tb/models/*.sv "$source_tree/tests/scan/scan_top.sv" \
+    > "$folder/files.f"
 
 log="$folder/shift.log"
 status=0

@@ -5,7 +5,8 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 kind=${1:-}
-folder=build/checks/xcheck
+source_tree=$(realpath -sm "${CHECKS_SRC:-.}")
+folder=$(realpath -sm "${CHECKS_DIR:-build/checks}")/xcheck
 mkdir -p "$folder"
 command -v poppy >/dev/null || { echo "FAIL: poppy not found"; exit 1; }
 
@@ -13,8 +14,26 @@ files="$folder/$kind.f"
 options=()
 case "$kind" in
     rtl)
-        python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > "$files"
-        echo tb/cell_models.sv >> "$files"
+        # The list's paths are taken from the project's root, and must lie in the source tree
+        python3 - "$source_tree" > "$files" <<'PYTHON'
+import json
+import os
+import sys
+
+tree = os.path.realpath(sys.argv[1])
+try:
+    with open(os.path.join(tree, "design.json")) as stream:
+        files = json.load(stream)["files"]
+except (OSError, ValueError, KeyError) as error:
+    sys.exit(f"FAIL: no RTL file list in {tree}/design.json: {error}")
+outside = [name for name in files if os.path.commonpath([tree, os.path.realpath(name)]) != tree]
+if not files:
+    sys.exit(f"FAIL: no RTL files in {tree}/design.json")
+if outside:
+    sys.exit(f"FAIL: {len(outside)} RTL files of {tree}/design.json lie outside that tree, such as {outside[0]}")
+print("\n".join(files))
+PYTHON
+        echo "$source_tree/tb/cell_models.sv" >> "$files"
         ;;
     netlist)
         netlist=${2:-}
@@ -30,8 +49,8 @@ case "$kind" in
         exit 2
         ;;
 esac
-ls tb/models/*.sv >> "$files"
-echo tests/xcheck/xcheck_top.sv >> "$files"
+ls "$source_tree"/tb/models/*.sv >> "$files"
+echo "$source_tree/tests/xcheck/xcheck_top.sv" >> "$files"
 
 # Registers start unknown (the simulator's default); the run ends by itself
 log="$folder/$kind.log"
