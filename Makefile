@@ -12,10 +12,11 @@ SIGNOFF_OUT := $(BUILD_DIR)/signoff
 PLACED_DIR := $(FLOW_WORK)/placed
 
 include tools/equivalence.mk
+include tools/equivalence_final.mk
 -include scripts/checks.mk
 include eco/eco.mk
 
-.PHONY: prove-survivor-99 check-eco-function bench check-function prove-survivor-94 prove-mb-count-wrap placed early ci views check-views-only signoff release
+.PHONY: prove-survivor-9 prove-survivor-9-eco prove-survivor-99 check-eco-function bench check-function prove-survivor-94 prove-mb-count-wrap placed early ci views check-views-only signoff release
 
 # testbench, every run
 bench:
@@ -30,6 +31,17 @@ check-function:
 PROVE_FORM ?= signoff
 prove-survivor-94:
 	python3 scripts/prove_survivor_94.py --form $(PROVE_FORM) --out $(BUILD_DIR)/formal/survivor_94_$(PROVE_FORM)
+
+# Unbounded proof, in two parts, that mutant 9 of the sign-off's draw changes
+# no output of mv_cost in the block; LAMBDA_FORM=no-load gives a mutant that
+# the proof must reject. It takes 15 to 45 minutes on one core, so CI leaves
+# it out; prove-survivor-9-eco runs it on the 1.1 sources.
+LAMBDA_FORM ?= signoff
+prove-survivor-9:
+	python3 scripts/prove_survivor_9.py --form $(LAMBDA_FORM) --out $(BUILD_DIR)/formal/survivor_9_$(LAMBDA_FORM)
+
+prove-survivor-9-eco: $(ECO_SRC)/design.json
+	python3 scripts/prove_survivor_9.py --form $(LAMBDA_FORM) --rtl $(ECO_SRC)/rtl --out $(ECO_BUILD)/formal/survivor_9_$(LAMBDA_FORM)
 
 # unbounded proof that mutant 99 of the 1.1 sign-off's draw changes no packet
 # of ranker on the patched RTL; RANK_FORM=scored gives a mutant that the
@@ -149,7 +161,8 @@ $(VIEWS_FIGURES): $(VIEWS) $(PROJECT_DIR)/scripts/views_figures.tcl
 	mv $@.new $@
 
 # the views check
-check_views = env VIEWS_DIR=$(VIEWS_DIR) VIEWS_TOP=$(TOP) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+VIEWS_CHANNEL ?= 0
+check_views = env VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHANNEL=$(VIEWS_CHANNEL) VIEWS_TOP=$(TOP) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
     VIEWS_DEF=$(VIEWS_RESULTS)/6_final.def $(STA_EXE) -no_init -exit $(PROJECT_DIR)/scripts/check_views.tcl
 
 views: $(VIEWS) $(VIEWS_FIGURES)

@@ -122,7 +122,7 @@ eco-gds: $(ECO_RESULTS)/6_final.gds
 
 # hand-off views of the ECO layout
 eco-views: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_BUILD)/views
+	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_BUILD)/views VIEWS_CHANNEL=1
 
 .PHONY: eco-gds eco-views
 
@@ -133,7 +133,7 @@ check-eco-power-sources: $(ECO_RESULTS)/6_final.gds
 # Sign-off of the ECO and the project's own checks on its layout, with the
 # patched bench
 ECO_CONFIG := signoff/tavistock_eco1.toml
-ECO_CHECK_VARS := FINAL_DIR=$(ECO_RESULTS) CHECKS_DIR=$(ECO_BUILD)/checks CHECKS_SRC=$(ECO_SRC)
+ECO_CHECK_VARS := FINAL_DIR=$(ECO_FINAL) FINAL_NAME=$(TOP) CHECKS_DIR=$(ECO_BUILD)/checks CHECKS_SRC=$(ECO_SRC)
 
 eco-signoff:
 	$(MAKE) --no-print-directory eco-src eco-gds check-eco-power-sources eco-views

@@ -29,7 +29,8 @@ proc read_text {path} {
 
 # Clock of each port in functional mode, first match wins. The models are
 # written with scan_en and test_mode held at 0, and the reserved descriptor
-# bits and reg_wdata[7] are read by no register, so these have no arcs.
+# bits and reg_wdata[7] are read by no register, so these have no arcs. From
+# release 1.1 (VIEWS_CHANNEL=1) the descriptor's top bits are the channel.
 set port_clocks {
     clk                     clock
     reg_clk                 clock
@@ -48,6 +49,9 @@ set port_clocks {
     res_*                   clk
     scan_in*                clk
     scan_out*               clk
+}
+if {[info exists ::env(VIEWS_CHANNEL)] && $::env(VIEWS_CHANNEL)} {
+    set port_clocks [dict remove $port_clocks {desc_data\[12[2-7]\]}]
 }
 
 proc port_clock {name} {

@@ -10,11 +10,6 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-sys.path.insert(0, str(ROOT / "model"))
-
-import macro_accesses  # noqa: E402
-
-MACROS = macro_accesses.MACROS
 SEEDS = ["+verilator+seed+1", "+verilator+rand+reset+2"]
 PERIOD_NS = 1.0
 RUN_TIMEOUT_S = 900
@@ -26,7 +21,8 @@ def fail(text):
     sys.exit(1)
 
 
-def run_bench(bench, test, log, extra=()):
+def run_bench(bench, tree, test, log, extra=()):
+    """One run from the project root, as sign-off runs the bench; it reads its own tree's cases."""
     command = [str(bench), *SEEDS, f"+test={test}", f"+period_ns={PERIOD_NS:g}", *extra]
     try:
         with open(log, "w") as stream:
@@ -67,7 +63,7 @@ def rising_edges(start, end):
             - math.floor((start - PERIOD_NS / 2) / PERIOD_NS + 1e-6))
 
 
-def enables(log, edges):
+def enables(log, edges, macros):
     """{macro: (enabled, reads, writes)} from the counters in every macro of the netlist."""
     counts = {}
     for line in Path(log).read_text(errors="replace").splitlines():
@@ -76,7 +72,7 @@ def enables(log, edges):
         match = ENABLES_LINE.fullmatch(line.strip())
         if not match:
             fail(f"unparsed line in {log}: {line}")
-        names = [name for name in MACROS if re.search(rf"(^|[.\\]){name}\.u_macro\b", match.group(1))]
+        names = [name for name in macros if re.search(rf"(^|[.\\]){name}\.u_macro\b", match.group(1))]
         if len(names) != 1:
             fail(f"the macro of {match.group(1)} in {log} is not one of the eleven")
         if names[0] in counts:
@@ -84,7 +80,7 @@ def enables(log, edges):
         if int(match.group(2)) != edges:
             fail(f"{names[0]} saw {match.group(2)} clk edges in the window of {log}, {edges} expected")
         counts[names[0]] = tuple(int(match.group(index)) for index in (3, 4, 5))
-    missing = [name for name in MACROS if name not in counts]
+    missing = [name for name in macros if name not in counts]
     if missing:
         fail(f"macros not found in {log}: {', '.join(missing)}")
     return counts
@@ -94,18 +90,29 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bench", required=True, help="the netlist testbench")
     parser.add_argument("--netlist", required=True, help="the netlist that the bench was built on")
+    parser.add_argument("--src", default=str(ROOT), help="source tree of the bench, with its model and cases")
     parser.add_argument("--out", required=True, help="folder for the run logs")
     arguments = parser.parse_args()
-    bench = Path(arguments.bench)
+    bench = Path(arguments.bench).absolute()
+    tree = Path(arguments.src).absolute()
     out = Path(arguments.out)
     if not bench.is_file():
         fail(f"no bench at {bench}")
     out.mkdir(parents=True, exist_ok=True)
     print(f"netlist {arguments.netlist}")
+    print(f"source tree {tree}")
+
+    # The model of the bench's own source tree, which may be another release's
+    if not (tree / "model" / "macro_accesses.py").is_file():
+        fail(f"no model in {tree / 'model'}")
+    sys.path.insert(0, str(tree / "model"))
+    import macro_accesses
+
+    macros = macro_accesses.MACROS
 
     # Bound of the full-load window from the model
     try:
-        model = macro_accesses.Run(ROOT / "tests" / "cases" / "workload", "workload")
+        model = macro_accesses.Run(tree / "tests" / "cases" / "workload", "workload")
         first = model.packet_of("workload_start_ns") + 1
         last = model.packet_of("workload_end_ns")
     except (OSError, ValueError) as error:
@@ -130,7 +137,7 @@ def main():
     # Each run once as the bench judges it, which gives its window, then again with the counters on
     tests = ("workload", "idle")
     with ThreadPoolExecutor(len(tests)) as pool:
-        errors = list(pool.map(lambda test: run_bench(bench, test, out / f"run.{test}.log"), tests))
+        errors = list(pool.map(lambda test: run_bench(bench, tree, test, out / f"run.{test}.log"), tests))
     windows = {}
     for test, error in zip(tests, errors):
         log = out / f"run.{test}.log"
@@ -142,7 +149,7 @@ def main():
 
     def counted_run(test):
         start, end = windows[test]
-        return run_bench(bench, test, out / f"count.{test}.log",
+        return run_bench(bench, tree, test, out / f"count.{test}.log",
                          [f"+enables_from_ns={start:.3f}", f"+enables_to_ns={end:.3f}"])
 
     with ThreadPoolExecutor(len(tests)) as pool:
@@ -157,7 +164,7 @@ def main():
         if window(log, test) != windows[test]:
             fail(f"the {test} run with counters has another window than its judged run, see {log}")
         start, end = windows[test]
-        counts[test] = enables(log, rising_edges(start, end))
+        counts[test] = enables(log, rising_edges(start, end), macros)
         print(f"{test}: window {start:.3f} to {end:.3f} ns, {rising_edges(start, end)} clk edges")
 
     # Table
@@ -165,7 +172,7 @@ def main():
     print(f"{'macro':16} {'enabled':>8} {'reads':>8} {'writes':>8} {'model':>8} {'reads':>8} {'writes':>8} "
           f"{'idle':>6}")
     failed = []
-    for name in MACROS:
+    for name in macros:
         enabled, reads, writes = counts["workload"][name]
         bound_reads, bound_writes = bound[name]
         idle = counts["idle"][name][0]
@@ -184,7 +191,7 @@ def main():
             failed.append(f"{name} enabled in {idle} cycles of the idle window")
 
     print(f"FIGURE window_mbs {len(mbs)}")
-    for name in MACROS:
+    for name in macros:
         print(f"FIGURE enables_per_mb_{name} {counts['workload'][name][0] / len(mbs):.2f}")
         print(f"FIGURE accesses_per_mb_{name} {sum(bound[name]) / len(mbs):.2f}")
     print(f"FIGURE idle_enables {sum(count[0] for count in counts['idle'].values())}")

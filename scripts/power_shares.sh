@@ -9,7 +9,7 @@ if [ $# -lt 7 ]; then
     echo "usage: scripts/power_shares.sh BENCH NETLIST SPEF SDC IDLE_MAX_PCT QUARTER_MAX_PCT LIBERTY..."
     exit 2
 fi
-bench=$1
+bench=$(realpath -sm "$1")
 netlist=$2
 spef=$3
 sdc=$4
@@ -21,7 +21,12 @@ for file in "$bench" "$netlist" "$spef" "$sdc" $liberty; do
     [ -r "$file" ] || { echo "FAIL: cannot read $file"; exit 1; }
 done
 command -v sta >/dev/null || { echo "FAIL: sta not found"; exit 1; }
-folder=build/checks/power
+
+# The bench runs from the project root, as sign-off runs it, and reads the
+# cases of its own source tree from there; it writes by full paths
+source_tree=$(realpath -sm "${CHECKS_SRC:-.}")
+[ -d "$source_tree/tests/cases" ] || { echo "FAIL: no cases in $source_tree/tests/cases"; exit 1; }
+folder=$(realpath -sm "${CHECKS_DIR:-build/checks}")/power
 mkdir -p "$folder"
 runs=(workload quarter idle)
 seeds="+verilator+seed+1 +verilator+rand+reset+2"
@@ -41,7 +46,7 @@ window() {
 # Each run once as the testbench judges it, which also gives its window
 for run in "${runs[@]}"; do
     # shellcheck disable=SC2086
-    "$bench" $seeds "+test=$run" +period_ns=1 > "$folder/run.$run.log" 2>&1 &
+    (cd "$root" && exec "$bench" $seeds "+test=$run" +period_ns=1) > "$folder/run.$run.log" 2>&1 &
 done
 wait
 for run in "${runs[@]}"; do
@@ -59,8 +64,8 @@ for run in "${runs[@]}"; do
     read -r start end < "$folder/window.$run"
     rm -f "$folder/$run.vcd"
     # shellcheck disable=SC2086
-    "$bench" $seeds "+test=$run" +period_ns=1 "+dump_file=$folder/$run.vcd" "+dump_from_ns=$start" \
-        "+dump_to_ns=$end" > "$folder/dump.$run.log" 2>&1 &
+    (cd "$root" && exec "$bench" $seeds "+test=$run" +period_ns=1 "+dump_file=$folder/$run.vcd" \
+        "+dump_from_ns=$start" "+dump_to_ns=$end") > "$folder/dump.$run.log" 2>&1 &
 done
 wait
 for run in "${runs[@]}"; do
