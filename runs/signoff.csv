@@ -24,3 +24,28 @@ tavistock,synth_cells,51857
 tavistock,throughput_budget_ratio,0.890625
 tavistock,timed_endpoints,57826
 tavistock,wire_length_um,429320
+tavistock_eco1,bench_cycles_per_mb,114
+tavistock_eco1,bench_halfrate_cycles_per_mb,183.92
+tavistock_eco1,bench_idle_end_ns,7237.5
+tavistock_eco1,bench_idle_start_ns,2237.5
+tavistock_eco1,bench_lanes,8
+tavistock_eco1,bench_latency_cycles,146
+tavistock_eco1,bench_quarter_end_ns,8762.5
+tavistock_eco1,bench_quarter_start_ns,3642.5
+tavistock_eco1,bench_workload_end_ns,28840.5
+tavistock_eco1,bench_workload_start_ns,15160.5
+tavistock_eco1,cell_area_um2,10541.3
+tavistock_eco1,core_area_um2,33577.4
+tavistock_eco1,die_area_um2,34390.1
+tavistock_eco1,excepted_endpoints,668
+tavistock_eco1,exceptions,15
+tavistock_eco1,hold_slack_ns,0.013098
+tavistock_eco1,latency_budget_ratio,0.9125
+tavistock_eco1,max_delays_ns,1
+tavistock_eco1,period_ns,1
+tavistock_eco1,power_mw,119.124
+tavistock_eco1,setup_slack_ns,0.047384
+tavistock_eco1,synth_cells,51928
+tavistock_eco1,throughput_budget_ratio,0.890625
+tavistock_eco1,timed_endpoints,57898
+tavistock_eco1,wire_length_um,431120
