@@ -176,7 +176,8 @@ needs = ["build/eco/final/tavistock.v"]
 
 [[fault]]
 name = "read_enable_stuck"
-build = "bash tests/faults/read_enable_stuck_eco.sh"
+patch = "tests/faults/read_enable_stuck.patch"
+build = "make eco-synth"
 command = "make check-enables ENABLES_NETLIST=build/eco/synth/tavistock.v FINAL_DIR=build/eco/final FINAL_NAME=tavistock CHECKS_DIR=build/eco/checks CHECKS_SRC=build/eco/src"
 says = "u_fwin_p0_odd read-enabled in"
 release = true
