@@ -10,6 +10,19 @@ layout and timing figure in this document is taken from that report, as
 ``make views`` wrote it on the final layout in the clean checkout of commit
 efd60c6 that ``make release`` ran on.
 
+Release 1.1 is an ECO on that layout, and ``make eco-views`` builds its
+views into ``build/eco/views/``. Its ports, pins, pin order and outline are
+those of 1.0, so the top's floorplan and the routes to the block stay as
+they are. The six inputs ``desc_data[127:122]`` now carry the channel and
+have timing arcs to ``clk`` in the models, with the budget of the other
+descriptor bits, and ``res_data`` bits [51:46] carry it back in beat 3.
+The grid, the feed points and the drop are those of 1.0 within rounding.
+On the 1.1 views the worst internal hold at FF is +13.6 ps, against +13.8
+ps for 1.0, which we attribute to the load that the ECO's six ranker flops add
+to a branch of the result clock gate's tree (not traced further). The
+figures below are those of 1.0; the 1.1 ones are in
+``build/eco/views/reports/figures.txt`` and the README.
+
 Outline and pins
 ----------------
 

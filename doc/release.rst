@@ -1,14 +1,79 @@
-Tavistock-MD release 1.0
-========================
+Tavistock-MD release notes
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 returns each descriptor's channel with its result: descriptor
+bits [127:122] (reserved in 1.0) are the channel, and result beat 3 bits
+[51:46] return it. Nothing else changes at the ports or registers. It is
+the layout of commit b98cff5, made as an ECO on the routed database of
+1.0 and not as a new layout. ``make release`` on a clean checkout of that
+commit rebuilt 1.0 from synthesis to GDS, built the ECO on its routed
+database, and ran the sign-off, the own checks and the release bars on
+both (runs/13_release_1_1.rst).
+
+Its whole sign-off of 1.0 gave ``SIGNOFF PASS tavistock: 29 passed`` with the lock
+compared, and the own checks 7 of 7; 1.0's DEF came out byte-identical. The
+ECO's whole sign-off gave ``SIGNOFF PASS tavistock_eco1: 30 passed`` with the
+lock, the frozen items and the goals, and its own checks 7 of 7 on the
+patched bench. The release bars of 1.0 passed every item up to the planted
+faults and were stopped there for time; 1.0's ten faults were last run at
+efd60c6. The ECO's release bars were run on the same build after commit
+fead8be, which changes only the recipe of one planted fault (the first
+version patched the ECO's source copy, which the fault's own synthesis made
+again, so the check passed on the damaged copy): that run had not ended when this was written, so the ECO's planted faults are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - cells after layout
+     - 66,206
+     - 66,299 (105 added, 12 removed, none moved)
+   * - nets rerouted by the ECO
+     - 
+     - 185
+   * - setup at SS, hold at FF
+     - +47.4 ps, +13.3 ps
+     - +47.4 ps, +13.1 ps
+   * - internal hold at FF (views report)
+     - +13.8 ps
+     - +13.6 ps
+   * - power, static drop on VDD
+     - 119.1 mW, 1.57%
+     - 119.1 mW, 1.57%
+   * - idle and quarter-load shares, gated flops
+     - 2.1%, 25.2%, 99.6%
+     - 2.1%, 25.2%, 99.6%
+   * - scan
+     - 16 chains of 822 or 823 flops
+     - 16 chains of 822 to 829 flops
+
+The hand-off views of 1.1 are in ``build/eco/views/`` after ``make
+eco-views``, with the same files as those of 1.0. Sign-off holds the
+ports, pins, pin order and outline to those of 1.0, so the top's floorplan
+and routing to the block stay as they are. The netlist, SPEF, Liberty
+models and GDS are new, and the six channel inputs now have timing arcs in
+the models.
+
+Open items of 1.1: the internal hold at FF is 0.2 ps under the margin that
+1.0 handed over, and 163 compare points of sign-off's ``rtl`` check rest on
+random cycles. The README's Status lists these and the estimates that both
+releases share.
+
+Release 1.0
+-----------
 
 Release 1.0 is the routed and signed-off block of commit efd60c6. ``make
 release`` on a clean checkout of that commit rebuilt every result from
 synthesis to GDS and the hand-off views, ran the whole sign-off, the
-project's own checks and the release bars. Only documents changed between
-that commit and the one tagged ``v1.0``.
+project's own checks and the release bars.
 
 Verdict
--------
+~~~~~~~
 
 ``make release`` on a clean checkout of commit efd60c6 ended with exit 0:
 
@@ -23,7 +88,7 @@ The Release run among the run records gives the lines, the paths and the
 faults.
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +116,7 @@ Main figures
      - 16 chains of 822 or 823 flops
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` writes the GDS, the LEF abstract, Liberty models at SS, TT
 and FF (one corner a session), the netlist, the SPEF, the functional and
@@ -60,7 +125,7 @@ shift SDC, the bump feed points and the integration figures report into
 needs and how to use the views.
 
 Open items
-----------
+~~~~~~~~~~
 
 - The memories have typical-only timing views with a 10% derate and no
   layout, so their paths, their power and their DRC and LVS are estimates.
@@ -69,7 +134,8 @@ Open items
 - Three mutants survive, none of which any port shows: survivor 4 fails
   the macro enable check, survivor 94 is proved to change no output of its
   unit (``make prove-survivor-94``), and survivor 9 was judged equivalent by
-  reading the RTL, without a proof.
+  reading the RTL at the time of the release. An unbounded proof of it
+  (``make prove-survivor-9``) was added later.
 - ``MB_COUNT`` wrapping is not simulated, since it needs 2^32 packets; an
   unbounded proof on the register unit covers it
   (``make prove-mb-count-wrap``).
