@@ -46,7 +46,11 @@ ECO's release bars then ran on the same clean build, checked out at
 fead8be::
 
     signoff run signoff/tavistock_eco1.toml -j 12 --release --out build/signoff/eco1_release
-    (not ended when this record was written)
+    (every item up to goals passed; stopped for time during the nine planted faults)
+
+In that run sign-off's ``rtl`` check left 687 compare points to random
+cycles, against 163 in the whole sign-off of the same layout, so the number
+of undecided points varies from run to run.
 
 1.0's planted faults were not run in this run. They passed at efd60c6
 (``11_release.rst``). Since then the checks that they plant into take

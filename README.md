@@ -99,7 +99,7 @@ faults and were stopped there for time; 1.0's ten faults were last run at
 efd60c6. The ECO's release bars were run on the same build after commit
 fead8be, which changes only the recipe of one planted fault (the first
 version patched the ECO's source copy, which the fault's own synthesis made
-again, so the check passed on the damaged copy): that run had not ended when this was written, so the ECO's planted faults are open.
+again, so the check passed on the damaged copy): every item up to the planted faults passed, and the nine faults had not ended when the run was stopped for time, so they are open.
 
 Closed for both releases: every check of the whole sign-off and the release
 bars with their planted faults, the own checks, the macro enables with each
