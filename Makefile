@@ -15,6 +15,7 @@ include tools/equivalence.mk
 include tools/equivalence_final.mk
 -include scripts/checks.mk
 include eco/eco.mk
+include grade1200/grade.mk
 
 .PHONY: prove-survivor-9 prove-survivor-9-eco prove-survivor-99 check-eco-function bench check-function prove-survivor-94 prove-mb-count-wrap placed early ci views check-views-only signoff release
 
@@ -187,3 +188,13 @@ signoff:
 release: signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/eco1_release
+
+# Late paths by unit and register word on one database at the slow corner:
+#   make path-classes CLASSES_DB=... CLASSES_SDC=... [CLASSES_SPEF=...] [CLASSES_CLOCKED=1] CLASSES_OUT=...
+CLASSES_SLACK ?= 0
+.PHONY: path-classes
+path-classes:
+	env -u FLOW_SCAN_FREE CLASSES_DB=$(CLASSES_DB) CLASSES_SDC=$(CLASSES_SDC) CLASSES_SPEF=$(CLASSES_SPEF) \
+	    CLASSES_CLOCKED=$(CLASSES_CLOCKED) CLASSES_OUT=$(CLASSES_OUT) CLASSES_SLACK=$(CLASSES_SLACK) \
+	    CLASSES_LIBS="$(call views_libs,SS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_run,$(PROJECT_DIR)/scripts/path_classes.tcl)

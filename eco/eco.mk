@@ -144,3 +144,11 @@ eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 
 .PHONY: check-eco-power-sources eco-signoff eco-own-checks
+
+# The register words that sign-off's rtl check leaves to random cycles,
+# proved on the ECO's final netlist against the patched RTL
+.PHONY: eco-equivalence-final
+eco-equivalence-final: eco-gds
+	$(MAKE) --no-print-directory equivalence-final EQUIV_FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    EQUIV_FINAL_DESIGN=$(PROJECT_DIR)/eco/design.json EQUIV_FINAL_HINTS=$(ECO_SYNTH)/hints \
+	    FINAL_EQUIV_DIR=$(ECO_BUILD)/equivalence_final

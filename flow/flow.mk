@@ -23,6 +23,9 @@ TOP := tavistock
 FUNC_SDC := $(PROJECT_DIR)/constraints/tavistock_func.sdc
 SHIFT_SDC := $(PROJECT_DIR)/constraints/tavistock_shift.sdc
 FLOW_CONFIG := $(FLOW_MK_DIR)/config.mk
+# every file of the settings, for the stamps and the floorplan check; a
+# speed grade's settings include 1.0's
+FLOW_CONFIG_FILES := $(sort $(FLOW_MK_DIR)/config.mk $(FLOW_CONFIG))
 
 # sources: every module file in rtl/, unless a list is given
 SYNTH_SOURCES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
@@ -34,7 +37,8 @@ SYNTH_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
     TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     SC_LEF="$(foreach vt,$(SYNTH_VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)" \
     ADDITIONAL_LEFS="$(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)" \
-    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE)
+    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+    $(if $(SYNTH_EFFORT),SYNTH_EFFORT=$(SYNTH_EFFORT))
 
 # The platform sets its own list, so ours goes on the command line
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4* DFFL* DHL* DLL*
@@ -93,7 +97,7 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth.sha
 synth: $(SYNTH_DIR)/$(TOP).v
 
 # floorplan: netlist into the stock flow, then floorplan, macros, taps and grid
-$(eval $(call stamp_rule,floorplan,$(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS),floorplan))
+$(eval $(call stamp_rule,floorplan,$(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(FLOW_CONFIG_FILES) $(FLOORPLAN_SCRIPTS),floorplan))
 
 $(RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS)
@@ -108,7 +112,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # placement: first placement, scan stitching, timing-driven placement, repair, legalizing
-$(eval $(call stamp_rule,place,$(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(PLACE_SCRIPTS),place))
+$(eval $(call stamp_rule,place,$(RESULTS)/2_floorplan.odb $(FLOW_CONFIG_FILES) $(PLACE_SCRIPTS),place))
 
 $(RESULTS)/3_place.odb: $(STAMP_DIR)/place.sha
 	$(ORFS) do-place
@@ -117,7 +121,7 @@ $(RESULTS)/3_place.odb: $(STAMP_DIR)/place.sha
 place: $(RESULTS)/3_place.odb
 
 # clock tree
-$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb $(FLOW_CONFIG) $(CTS_SCRIPTS),cts))
+$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb $(FLOW_CONFIG_FILES) $(CTS_SCRIPTS),cts))
 
 $(RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sha
 	$(ORFS) do-cts
@@ -126,7 +130,7 @@ $(RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sha
 cts: $(RESULTS)/4_cts.odb
 
 # routing
-$(eval $(call stamp_rule,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(ROUTE_SCRIPTS),route))
+$(eval $(call stamp_rule,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG_FILES) $(ROUTE_SCRIPTS),route))
 
 $(RESULTS)/5_route.odb: $(STAMP_DIR)/route.sha
 	$(ORFS) do-route
@@ -135,7 +139,7 @@ $(RESULTS)/5_route.odb: $(STAMP_DIR)/route.sha
 route: $(RESULTS)/5_route.odb
 
 # final database, DEF and GDS
-$(eval $(call stamp_rule,gds,$(RESULTS)/5_route.odb $(FLOW_CONFIG) $(GDS_SCRIPTS),gds))
+$(eval $(call stamp_rule,gds,$(RESULTS)/5_route.odb $(FLOW_CONFIG_FILES) $(GDS_SCRIPTS),gds))
 
 $(RESULTS)/6_final.gds: $(STAMP_DIR)/gds.sha
 	$(ORFS) do-finish
@@ -151,13 +155,13 @@ gds: $(RESULTS)/6_final.gds check-power-sources
 # The [power] feed points of the sign-off configuration are a copy of the
 # list that the grid step writes, so a moved grid or outline stops here
 check-power-sources: $(RESULTS)/2_floorplan.odb
-	python3 $(PROJECT_DIR)/scripts/power_sources_match.py $(RESULTS)/power_sources.toml $(PROJECT_DIR)/signoff/tavistock.toml
+	python3 $(PROJECT_DIR)/scripts/power_sources_match.py $(RESULTS)/power_sources.toml $(PROJECT_DIR)/$(SIGNOFF_CONFIG)
 
 # floorplan and scan targets of both databases
 check_floorplan = \
-    env CHECK_STAGE=floorplan CHECK_DB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG=$(FLOW_CONFIG) \
+    env CHECK_STAGE=floorplan CHECK_DB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG="$(FLOW_CONFIG_FILES)" \
         $(call pnr_run,$(PROJECT_DIR)/scripts/check_floorplan.tcl) && \
-    env CHECK_STAGE=place CHECK_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_CONFIG) \
+    env CHECK_STAGE=place CHECK_DB=$(RESULTS)/3_place.odb FLOW_CONFIG="$(FLOW_CONFIG_FILES)" \
         $(call pnr_run,$(PROJECT_DIR)/scripts/check_floorplan.tcl)
 
 # CI: through placement, then the floorplan and scan targets

@@ -12,6 +12,10 @@ proc is_buffer {master} {
     regexp {^(BUF|HB)} [$master getName]
 }
 
+# The speed grade's timing repair takes out port buffers that don't pay, so
+# there the existing ones are kept as well (FLOW_KEEP_PORT_BUFFERS)
+set keep_existing [expr {[info exists ::env(FLOW_KEEP_PORT_BUFFERS)] && $::env(FLOW_KEEP_PORT_BUFFERS)}]
+
 set added 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -24,6 +28,9 @@ foreach bterm [$block getBTerms] {
     }
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [is_buffer [[[lindex $loads 0] getInst] getMaster]]} {
+        if {$keep_existing} {
+            set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
+        }
         continue
     }
     if {![llength $loads]} {
@@ -42,3 +49,32 @@ foreach bterm [$block getBTerms] {
     incr added
 }
 puts "port_buffers: $added input ports buffered"
+
+# likewise the buffers that drive the outputs: placement's repair can leave
+# an output on an inverter or a register, so those get a buffer here
+if {$keep_existing} {
+    set kept 0
+    set output_added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set pins [$net getITerms]
+        if {[llength $pins] == 1 && [[lindex $pins 0] isOutputSignal] && [is_buffer [[[lindex $pins 0] getInst] getMaster]]} {
+            set_dont_touch [get_cells [[[lindex $pins 0] getInst] getName]]
+            incr kept
+            continue
+        }
+        set name [$bterm getName]
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+        set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+        set base [regsub -all {[^A-Za-z0-9_]} $name _]
+        set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports $name] \
+            -buffer_name ${base}_port_buffer -net_name ${base}_unbuffered -location [list $x $y]]
+        set_dont_touch $buffer
+        incr output_added
+    }
+    puts "port_buffers: $kept output buffers kept, $output_added added"
+}

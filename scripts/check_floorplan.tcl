@@ -1,6 +1,7 @@
 # Floorplan and scan targets on a floorplan or placed database
 
-# CHECK_DB, CHECK_STAGE (floorplan or place) and FLOW_CONFIG come from make.
+# CHECK_DB, CHECK_STAGE (floorplan or place) and FLOW_CONFIG (the settings
+# files) come from make.
 # Every miss is listed, and any miss fails.
 set stage $::env(CHECK_STAGE)
 read_db $::env(CHECK_DB)
@@ -25,13 +26,17 @@ proc box_um {box} {
 
 # settings of the flow
 set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+# FLOW_CONFIG lists the settings files in the order that they are read, so a
+# later file's setting stands
+foreach file $::env(FLOW_CONFIG) {
+    set config [open $file]
+    foreach line [split [read $config] "\n"] {
+        if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
 }
-close $config
 foreach {name wanted} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
     if {![dict exists $settings $name] || [dict get $settings $name] ne $wanted} {
         miss "$name must be $wanted"

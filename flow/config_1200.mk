@@ -1,0 +1,15 @@
+# Layout flow settings for the speed grade 1200 (clk at 833.3 ps): 1.0's
+# settings, with the changes below
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
+
+# the speed grade's constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/tavistock_1200_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# placement: timing repair must leave every input port its buffer
+export FLOW_KEEP_PORT_BUFFERS = 1
+
+# SLVT joins the libraries, so that repair can swap the slowest cells of a
+# late path; the share stays under the specification's 28% (make check-slvt)
+export ASAP7_USE_VT = LVT RVT SLVT
