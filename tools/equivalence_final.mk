@@ -7,6 +7,7 @@ EQUIV_FINAL_DESIGN ?= $(PROJECT_DIR)/design.json
 EQUIV_FINAL_HINTS ?= $(SYNTH_DIR)/hints
 FINAL_EQUIV_DIR ?= $(BUILD_DIR)/equivalence_final
 FINAL_EQUIV_BUDGET_S ?= 1200
+FINAL_EQUIV_THREADS ?= $(NUM_CORES)
 
 EQUIV_FINAL_SOURCES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(EQUIV_FINAL_DESIGN)'))['files']))"))
 
@@ -27,7 +28,7 @@ equivalence-final: $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_DESIGN) $(EQUIV_JOB) $(T
 	rm -rf $$work; mkdir -p $$work/in $$work/out $$work/given; \
 	start=$$(date +%s); \
 	$(REF_EXE) ref --top $(TOP) $(addprefix --lib ,$(REF_LIBERTY)) --remove-port scan_out \
-	    --threads $(NUM_CORES) --findings $$work/given/ref.findings -o $$work/given/ref.v $(EQUIV_FINAL_SOURCES) \
+	    --threads $(FINAL_EQUIV_THREADS) --findings $$work/given/ref.findings -o $$work/given/ref.v $(EQUIV_FINAL_SOURCES) \
 	    > $$work/ref.log 2>&1 || { tail -20 $$work/ref.log; exit 1; }; \
 	cp $$work/given/ref.v.boxes $$work/in/ref.v.boxes; \
 	unexpected=$$(grep -E '^($(EQUIV_X_KINDS)) ' $$work/given/ref.findings | grep -v -x -E '$(EQUIV_X_ALLOWED)' || true); \
@@ -42,7 +43,7 @@ equivalence-final: $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_DESIGN) $(EQUIV_JOB) $(T
 	cat $$work/observed.txt; \
 	cp -r $(EQUIV_FINAL_HINTS) $$work/in/hints; \
 	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" \
-	    -e "s|@THREADS@|$(NUM_CORES)|" -e "s|@BUDGET@|$(FINAL_EQUIV_BUDGET_S)|" $(EQUIV_JOB) > $$work/job.yaml; \
+	    -e "s|@THREADS@|$(FINAL_EQUIV_THREADS)|" -e "s|@BUDGET@|$(FINAL_EQUIV_BUDGET_S)|" $(EQUIV_JOB) > $$work/job.yaml; \
 	status=0; (cd $$work && $(EQUIV_EXE) --config job.yaml) > $$work/run.log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	grep -h -e 'Verdict:' -e 'Found difference for' $$work/run.log | sed 's/^.*\[eqcheck\] //' | tee $$work/verdict.txt; \

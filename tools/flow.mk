@@ -32,3 +32,6 @@ PNR_UNMATCHED := STA-0349|STA-0363|STA-0366|STA-0471
 # Messages that mean a constraint lost the objects that it named: an
 # exception dropped with its last object, or left out when written
 PNR_DROPPED := STA-3294|STA-3158
+
+# The speed grade's synthesis may also take SLVT cells
+G1200_TOOL_VARS := SYNTH_VT_LIST="LVT RVT SLVT"

@@ -63,7 +63,11 @@ unset_path_exceptions -from [get_cells u_rst_sync.released_n*] -to [get_clocks r
 unset_path_exceptions -hold -from [get_cells u_rst_sync.released_n*] -to [get_clocks reg_clk]
 
 file mkdir $out_dir
-synthesize -stages [file join $out_dir stages]
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages [file join $out_dir stages]
 
 write_netlist [file join $out_dir $top.v]
 write_hints [file join $out_dir hints]
