@@ -1,11 +1,16 @@
 #!/usr/bin/env bash
 # Build the top-level testbench once with Verilator and run every run; any failing run fails the script.
 # Usage: scripts/sim_bench.sh [RUN ...], a run being one of the names below (default: all of them)
+# Another level gives its design description, source tree, clock period and
+# build folder: BENCH_DESIGN, BENCH_SRC, BENCH_PERIOD_NS, BENCH_BUILD
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
+design=${BENCH_DESIGN:-design.json}
+source_tree=${BENCH_SRC:-.}
+period_ns=${BENCH_PERIOD_NS:-1}
 threads=${THREADS:-3}
 
 declare -A runs=(
@@ -32,10 +37,10 @@ done
 
 # Build
 mkdir -p "$build"
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
     --x-initial unique --x-assign unique -j "$threads" --Mdir "$build/obj" -o bench \
-    --top-module tavistock_tb $rtl tb/models/*.sv tb/cell_models.sv tb/tavistock_tb.sv \
+    --top-module tavistock_tb $rtl "$source_tree"/tb/models/*.sv "$source_tree/tb/cell_models.sv" "$source_tree/tb/tavistock_tb.sv" \
     > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 
 # Runs, judged as sign-off does: the last line is BENCH PASS and nothing failed
@@ -44,7 +49,7 @@ for name in "${order[@]}"; do
     log="$build/run.$name.log"
     start=$(date +%s%N)
     # shellcheck disable=SC2086
-    "$build/obj/bench" +verilator+seed+1 ${runs[$name]} +period_ns=1 > "$log" 2>&1 || true
+    "$build/obj/bench" +verilator+seed+1 ${runs[$name]} "+period_ns=$period_ns" > "$log" 2>&1 || true
     milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
     last=$(grep -v -e '^- ' -e '^FIGURE ' "$log" | grep -v '^\s*$' | tail -1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
