@@ -30,6 +30,13 @@ override FINAL_SCAN_REPORT := $(abspath $(FINAL_SCAN_REPORT))
 override CHECKS_DIR := $(abspath $(CHECKS_DIR))
 override CHECKS_SRC := $(abspath $(CHECKS_SRC))
 
+# Functional constraints and core clock period that the power runs take. A
+# speed grade gives its own pair, e.g.
+#   CHECK_SDC=constraints/tavistock_1200_func.sdc CHECK_PERIOD_NS=0.8333
+CHECK_SDC ?= $(CHECKS_ROOT)/constraints/tavistock_func.sdc
+CHECK_PERIOD_NS ?= 1
+override CHECK_SDC := $(abspath $(CHECK_SDC))
+
 # The scripts take both folders from the environment
 CHECK_RUN_ENV = CHECKS_DIR=$(CHECKS_DIR) CHECKS_SRC=$(CHECKS_SRC)
 
@@ -101,15 +108,15 @@ $(CHECK_BENCH): $(FINAL_NETLIST) $(CHECK_BENCH_SOURCES) $(CHECK_BENCH_INPUTS) $(
 
 # 1. Idle and quarter-load power as shares of full load
 check-power: $(CHECK_BENCH)
-	$(CHECK_RUN_ENV) $(CHECKS_ROOT)/scripts/power_shares.sh $(CHECK_BENCH) $(FINAL_NETLIST) $(FINAL_SPEF) \
-	    $(CHECKS_ROOT)/constraints/tavistock_func.sdc $(IDLE_SHARE_MAX_PCT) $(QUARTER_SHARE_MAX_PCT) $(CHECK_LIBERTY)
+	THREADS=$(CHECK_THREADS) $(CHECK_RUN_ENV) $(CHECKS_ROOT)/scripts/power_shares.sh $(CHECK_BENCH) $(FINAL_NETLIST) \
+	    $(FINAL_SPEF) $(CHECK_SDC) $(CHECK_PERIOD_NS) $(IDLE_SHARE_MAX_PCT) $(QUARTER_SHARE_MAX_PCT) $(CHECK_LIBERTY)
 
 # 2. Flops behind a clock gate
 check-gated-flops:
 	python3 $(CHECKS_ROOT)/scripts/gated_flops.py --netlist $(FINAL_NETLIST) --lef $(CHECK_LEFS) \
 	    --min-pct $(GATED_FLOPS_MIN_PCT)
 
-# 3. SLVT cells
+# 3. SLVT cells, in total and for each unit
 check-slvt:
 	python3 $(CHECKS_ROOT)/scripts/slvt_share.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
 	    --max-pct $(SLVT_SHARE_MAX_PCT)

@@ -1,26 +1,54 @@
 #!/usr/bin/env bash
 # Idle and quarter-load standard-cell power as shares of full load, from netlist runs of the testbench
-# Usage: scripts/power_shares.sh BENCH NETLIST SPEF SDC IDLE_MAX_PCT QUARTER_MAX_PCT LIBERTY...
+# Usage: scripts/power_shares.sh BENCH NETLIST SPEF SDC PERIOD_NS IDLE_MAX_PCT QUARTER_MAX_PCT LIBERTY...
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-if [ $# -lt 7 ]; then
-    echo "usage: scripts/power_shares.sh BENCH NETLIST SPEF SDC IDLE_MAX_PCT QUARTER_MAX_PCT LIBERTY..."
+if [ $# -lt 8 ]; then
+    echo "usage: scripts/power_shares.sh BENCH NETLIST SPEF SDC PERIOD_NS IDLE_MAX_PCT QUARTER_MAX_PCT LIBERTY..."
     exit 2
 fi
 bench=$(realpath -sm "$1")
 netlist=$2
 spef=$3
 sdc=$4
-idle_max=$5
-quarter_max=$6
-shift 6
+period_ns=$5
+idle_max=$6
+quarter_max=$7
+shift 7
 liberty="$*"
 for file in "$bench" "$netlist" "$spef" "$sdc" $liberty; do
     [ -r "$file" ] || { echo "FAIL: cannot read $file"; exit 1; }
 done
 command -v sta >/dev/null || { echo "FAIL: sta not found"; exit 1; }
+
+# The bench's clock and the constraints' clk must agree, since the timer
+# takes the period from the SDC (in ps) wherever the dump leaves a gap
+sdc_period=$(awk '$1 == "create_clock" && / -name clk / {
+    for (i = 2; i < NF; i++) if ($i == "-period") print $(i + 1) }' "$sdc")
+if ! [[ "$period_ns" =~ ^[0-9]+(\.[0-9]+)?$ && "$sdc_period" =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+    echo "FAIL: no clock period to compare (bench '${period_ns}' ns, clk in $sdc '${sdc_period}')"
+    exit 1
+fi
+if ! awk -v bench="$period_ns" -v sdc="$sdc_period" 'BEGIN {
+    difference = bench * 1000 - sdc; exit !(sdc > 0 && difference * difference <= (1e-3 * sdc) ^ 2) }'; then
+    echo "FAIL: the bench runs clk at $period_ns ns, $sdc gives $sdc_period ps"
+    exit 1
+fi
+echo "clk at $period_ns ns, $sdc_period ps in $sdc"
+
+# At most THREADS runs or timer sessions at a time
+slots=${THREADS:-3}
+[[ "$slots" =~ ^[1-9][0-9]*$ ]] || { echo "FAIL: THREADS '$slots' is not a count"; exit 1; }
+running=0
+take_slot() {
+    if [ "$running" -ge "$slots" ]; then
+        wait -n || true
+        running=$((running - 1))
+    fi
+    running=$((running + 1))
+}
 
 # The bench runs from the project root, as sign-off runs it, and reads the
 # cases of its own source tree from there; it writes by full paths
@@ -45,10 +73,12 @@ window() {
 
 # Each run once as the testbench judges it, which also gives its window
 for run in "${runs[@]}"; do
+    take_slot
     # shellcheck disable=SC2086
-    (cd "$root" && exec "$bench" $seeds "+test=$run" +period_ns=1) > "$folder/run.$run.log" 2>&1 &
+    (cd "$root" && exec "$bench" $seeds "+test=$run" "+period_ns=$period_ns") > "$folder/run.$run.log" 2>&1 &
 done
 wait
+running=0
 for run in "${runs[@]}"; do
     log="$folder/run.$run.log"
     last=$(grep -v -e '^FIGURE ' -e '^- ' -e '^\s*$' "$log" | tail -1)
@@ -63,11 +93,13 @@ done
 for run in "${runs[@]}"; do
     read -r start end < "$folder/window.$run"
     rm -f "$folder/$run.vcd"
+    take_slot
     # shellcheck disable=SC2086
-    (cd "$root" && exec "$bench" $seeds "+test=$run" +period_ns=1 "+dump_file=$folder/$run.vcd" \
+    (cd "$root" && exec "$bench" $seeds "+test=$run" "+period_ns=$period_ns" "+dump_file=$folder/$run.vcd" \
         "+dump_from_ns=$start" "+dump_to_ns=$end") > "$folder/dump.$run.log" 2>&1 &
 done
 wait
+running=0
 for run in "${runs[@]}"; do
     log="$folder/dump.$run.log"
     read -r start end < "$folder/window.$run"
@@ -79,8 +111,9 @@ for run in "${runs[@]}"; do
     echo "$run: window $start to $end ns, $(du -m "$folder/$run.vcd" | cut -f1) MB of activity"
 done
 
-# Power of each window, three sessions at once
+# Power of each window
 for run in "${runs[@]}"; do
+    take_slot
     LIBERTY="$liberty" NETLIST="$netlist" SPEF="$spef" SDC="$sdc" VCD="$folder/$run.vcd" \
         SCOPE=power_top/bench/dut MIN_ANNOTATED_PCT=95 \
         sta -no_init -no_splash -exit scripts/power_report.tcl > "$folder/power.$run.log" 2>&1 &

@@ -1,14 +1,24 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells among the standard cells of the final netlist."""
+"""Share of SLVT cells among the standard cells of the final netlist, in total and for each unit."""
 import argparse
 import re
 from collections import Counter
 
 import netlist
 
+# Cells outside every unit instance (flattened logic, clock tree, repair
+# buffers) are counted in a row of their own
+TOP = "top"
+
+
+def unit_of(name):
+    """The top-level unit instance that a cell lies in, from its name."""
+    unit = re.sub(r"\\", "", name).split(".", 1)[0]
+    return unit if unit.startswith("u_") else TOP
+
 
 def def_cells(path):
-    """Masters of the DEF's components, counted."""
+    """Components of the DEF, counted by unit and master."""
     counts = Counter()
     declared = None
     inside = False
@@ -28,7 +38,7 @@ def def_cells(path):
                 break
             match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
             if match:
-                counts[match.group(2)] += 1
+                counts[unit_of(match.group(1)), match.group(2)] += 1
     if declared is None:
         netlist.fail(f"{path}: no COMPONENTS section")
     if sum(counts.values()) != declared:
@@ -44,17 +54,20 @@ def main():
     arguments = parser.parse_args()
 
     design = netlist.read(arguments.netlist)
-    masters = Counter(i.master for i in design.instances.values())
+    masters = Counter((unit_of(name), i.master) for name, i in design.instances.items())
 
     # Standard cells are the kit's, without fill, tap and decap cells
-    cells = Counter()
+    units = Counter()
     others = Counter()
-    for master, count in masters.items():
+    for (unit, master), count in masters.items():
         vt = netlist.vt_of(master)
         if vt is None:
             others[master] += count
         elif not netlist.PHYSICAL.match(master):
-            cells[vt] += count
+            units[unit, vt] += count
+    cells = Counter()
+    for (unit, vt), count in units.items():
+        cells[vt] += count
     total = sum(cells.values())
     if total == 0:
         netlist.fail("no standard cells in the netlist")
@@ -64,16 +77,30 @@ def main():
 
     # The netlist and the layout must hold the same cells
     placed = def_cells(arguments.layout)
-    placed_cells = Counter()
-    for master, count in placed.items():
+    placed_units = Counter()
+    for (unit, master), count in placed.items():
         vt = netlist.vt_of(master)
         if vt and not netlist.PHYSICAL.match(master):
-            placed_cells[vt] += count
-    if placed_cells != cells:
-        netlist.fail(f"netlist and DEF differ: netlist {dict(cells)}, DEF {dict(placed_cells)}")
+            placed_units[unit, vt] += count
+    if placed_units != units:
+        differ = sorted({unit for unit, _ in units | placed_units
+                         if any(units[unit, vt] != placed_units[unit, vt] for vt in ("SL", "L", "R"))})
+        netlist.fail(f"netlist and DEF differ in the cells of {' '.join(differ[:10])}")
 
-    physical = sum(c for m, c in placed.items() if netlist.PHYSICAL.match(m))
+    # Units by size, then the cells outside them
+    print(f"{'unit':<18} {'cells':>7} {'SLVT':>7} {'LVT':>7} {'RVT':>7} {'SLVT %':>7}")
+    sizes = Counter()
+    for (unit, _), count in units.items():
+        sizes[unit] += count
+    names = sorted(set(sizes) - {TOP}, key=lambda unit: (-sizes[unit], unit))
+    for unit in names + ([TOP] if TOP in sizes else []):
+        counts = [units[unit, vt] for vt in ("SL", "L", "R")]
+        print(f"{unit:<18} {sum(counts):>7} {counts[0]:>7} {counts[1]:>7} {counts[2]:>7} "
+              f"{100.0 * counts[0] / sum(counts):>7.2f}")
+
+    physical = sum(c for (_, m), c in placed.items() if netlist.PHYSICAL.match(m))
     share = 100.0 * cells["SL"] / total
+    print(f"{'total':<18} {total:>7} {cells['SL']:>7} {cells['L']:>7} {cells['R']:>7} {share:>7.2f}")
     print(f"standard cells {total}: SLVT {cells['SL']}, LVT {cells['L']}, RVT {cells['R']}")
     print(f"not counted: {sum(others.values())} memories, {physical} fill, tap and decap cells")
     print(f"FIGURE slvt_share_pct {share:.2f}")
