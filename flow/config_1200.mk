@@ -13,3 +13,9 @@ export FLOW_KEEP_PORT_BUFFERS = 1
 # SLVT joins the libraries, so that repair can swap the slowest cells of a
 # late path; the share stays under the specification's 28% (make check-slvt)
 export ASAP7_USE_VT = LVT RVT SLVT
+
+# 1.0's pins, each where 1.0's final layout has it, so that the abstracts match
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins_1200.tcl
+
+# floorplan: the result queue is held beside its pins on the east edge
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post_1200.tcl

@@ -49,7 +49,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # scripts of each stage, so that a change redoes that stage and the later ones
-FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,scan_swap.tcl pins.tcl floorplan.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,scan_swap.tcl floorplan_post_1200.tcl pins.tcl pins_1200.tcl floorplan.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl port_buffers.tcl place_report.tcl)
 CTS_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,cts_pre.tcl cts_post.tcl modes.tcl) $(FUNC_SDC) $(SHIFT_SDC)
 ROUTE_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,modes.tcl route_report.tcl) $(FUNC_SDC) $(SHIFT_SDC)
@@ -69,12 +69,13 @@ STAGE_SDC := 1_synth.sdc 2_1_floorplan.sdc 2_floorplan.sdc 3_place.sdc 4_cts.sdc
 # removes the stage's target, so that the next run does not pass over it.
 check_stage = $(STAGE_CHECK) $(addprefix $(RESULTS)/,$(2)) --log $(LOGS)/$(1)_*.log || { rm -f $@; exit 1; }
 
-# stamp: $(call stamp_rule,NAME,FILES,TEXT)
+# stamp: $(call stamp_rule,NAME,FILES,TEXT). The new text has the shell's
+# process number in its name, since two makes can check one stamp at once.
 define stamp_rule
 $(STAMP_DIR)/$(1).sha: $(2) FORCE
 	@mkdir -p $(STAMP_DIR)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.$$$$$$$$.new; \
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; echo "$(1): inputs changed"; fi
 endef
 
 .PHONY: synth floorplan place cts route gds ci-flow check-floorplan check-power-sources FORCE
