@@ -17,7 +17,7 @@ include tools/equivalence_final.mk
 include eco/eco.mk
 include grade1200/grade.mk
 
-.PHONY: prove-survivor-9 prove-survivor-9-eco prove-survivor-99 check-eco-function bench check-function prove-survivor-94 prove-mb-count-wrap placed early ci views check-views-only signoff release
+.PHONY: check-g1200-function prove-survivor-9 prove-survivor-9-eco prove-survivor-99 check-eco-function bench check-function prove-survivor-94 prove-mb-count-wrap placed early ci views check-views-only signoff release
 
 # testbench, every run
 bench:
@@ -77,8 +77,9 @@ early: $(PLACED_DIR)/$(TOP).def
 # Continuous integration, quickest first: synthesis and placement with the
 # floorplan and scan targets, equivalence, the early sign-off, then the
 # function checks with mutants and coverage, the proof on mutant 94, the
-# proof of MB_COUNT's wrap, and the 1.1 bench and the proof on its mutant 99
-# on the patched RTL
+# proof of MB_COUNT's wrap, the 1.1 bench and the proof on its mutant 99
+# on the patched RTL, and the speed grade's flow through placement, its
+# equivalence, early sign-off and bench
 ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
@@ -88,6 +89,14 @@ ci:
 	$(MAKE) --no-print-directory prove-mb-count-wrap
 	$(MAKE) --no-print-directory check-eco-function
 	$(MAKE) --no-print-directory prove-survivor-99
+	$(MAKE) --no-print-directory g1200-ci-flow
+	$(MAKE) --no-print-directory g1200-equivalence
+	$(MAKE) --no-print-directory g1200-early
+	$(MAKE) --no-print-directory check-g1200-function
+
+# the speed grade's bench, on 1.1's RTL with its clock at 833.3 ps
+check-g1200-function: eco-src
+	signoff run $(G1200_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/g1200_function
 
 # the patched bench of release 1.1 on the patched RTL
 check-eco-function: eco-src
@@ -174,20 +183,70 @@ views: $(VIEWS) $(VIEWS_FIGURES)
 check-views-only:
 	$(check_views)
 
-# Whole sign-off from a clean checkout: the release's layout with its views,
-# sign-off and own checks, then the same for the ECO on that layout
-signoff:
+# Whole sign-off from a clean checkout: the layouts and views of 1.0, the
+# ECO on 1.0's routed database and the speed grade, then each level's
+# sign-off and own checks. The sign-offs run one at a time, and the own
+# checks of each level run beside the next level's sign-off.
+SIGNOFF_LEVELS := base eco g1200
+G1200_CHECK_VARS = FINAL_DIR=$(G1200_BUILD)/flow/results/asap7/tavistock/base FINAL_NAME=6_final \
+    CHECKS_DIR=$(G1200_BUILD)/checks CHECKS_SRC=$(ECO_SRC) $(G1200_CHECK_TIMING)
+
+.PHONY: layouts layout-base layout-g1200 $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=checks-%) \
+    $(SIGNOFF_LEVELS:%=release-%) g1200-signoff g1200-own-checks
+
+layout-base:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-src eco-gds check-eco-power-sources eco-views
 
-# The release bars after the whole sign-off, for the release and the ECO:
-# every check, the planted faults, and no open item
-release: signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/eco1_release
+layout-g1200:
+	$(MAKE) --no-print-directory g1200-gds
+	$(MAKE) --no-print-directory g1200-views
+
+# the two layouts side by side, each at NUM_CORES
+layouts:
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory -j 2 layout-base layout-g1200
+
+signoff-base:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+signoff-eco: signoff-base
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
+signoff-g1200: signoff-eco
+	signoff run $(G1200_CONFIG) -j $(SIGNOFF_CORES)
+
+checks-base:
+	$(MAKE) --no-print-directory own-checks
+checks-eco: checks-base
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
+checks-g1200: checks-eco
+	$(MAKE) --no-print-directory own-checks $(G1200_CHECK_VARS)
+
+signoff: layouts
+	$(MAKE) --no-print-directory -j 2 signoff-g1200 checks-g1200
+
+# the speed grade alone, once its layout is built
+g1200-signoff: layout-g1200
+	signoff run $(G1200_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory own-checks $(G1200_CHECK_VARS)
+
+g1200-own-checks:
+	$(MAKE) --no-print-directory own-checks $(G1200_CHECK_VARS)
+
+# The release bars: each level's whole sign-off with its planted faults and
+# no open item, which repeats every check of the plain sign-off. Two levels
+# run side by side, each on half the sign-off cores, with the own checks
+# beside them.
+RELEASE_CORES ?= 7
+release-base:
+	signoff run $(SIGNOFF_CONFIG) -j $(RELEASE_CORES) --release --out $(SIGNOFF_OUT)/release
+release-g1200:
+	signoff run $(G1200_CONFIG) -j $(RELEASE_CORES) --release --out $(SIGNOFF_OUT)/g1200_release
+release-eco: release-base
+	signoff run $(ECO_CONFIG) -j $(RELEASE_CORES) --release --out $(SIGNOFF_OUT)/eco1_release
+
+release: layouts
+	$(MAKE) --no-print-directory -j 3 release-eco release-g1200 checks-g1200
 
 # Late paths by unit and register word on one database at the slow corner:
 #   make path-classes CLASSES_DB=... CLASSES_SDC=... [CLASSES_SPEF=...] [CLASSES_CLOCKED=1] CLASSES_OUT=...

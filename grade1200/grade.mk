@@ -13,13 +13,26 @@ G1200_FLOW_CONFIG := $(PROJECT_DIR)/flow/config_1200.mk
 # are the ECO's patched copy, listed once that copy is made.
 G1200_VARS = BUILD_DIR=$(G1200_BUILD) FUNC_SDC=$(G1200_FUNC_SDC) FLOW_CONFIG=$(G1200_FLOW_CONFIG) \
     SYNTH_SOURCES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" SIGNOFF_CONFIG=$(G1200_CONFIG) \
-    EQUIV_FINAL_DESIGN=$(G1200_ROOT)/design.json \
+    EQUIV_DESIGN=$(G1200_ROOT)/design.json EQUIV_FINAL_DESIGN=$(G1200_ROOT)/design.json VIEWS_CHANNEL=1 \
     $(G1200_TOOL_VARS)
 g1200_make = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(G1200_VARS)
 
-G1200_STEPS := synth floorplan place cts route gds placed early check-floorplan check-floorplan-db check-stage-sdc-db views \
-    equivalence-final
+G1200_STEPS := synth floorplan place cts route gds placed early check-floorplan check-floorplan-db check-stage-sdc-db views ci-flow \
+    equivalence equivalence-final
 .PHONY: $(G1200_STEPS:%=g1200-%)
 
 $(G1200_STEPS:%=g1200-%): eco-src
 	$(g1200_make) $(@:g1200-%=%)
+
+# The grade's own checks run the bench with its clock and constraints
+G1200_CHECK_TIMING := CHECK_SDC=$(G1200_FUNC_SDC) CHECK_PERIOD_NS=0.8333
+
+# The bench on the grade's RTL at a clock the bench can draw. Its clock
+# toggles every period_ns / 2 at a 1 ps precision, so +period_ns=0.8333 runs
+# clk at 834 ps while its edge arithmetic assumes 833.3 ps, and the regs
+# run's race writes miss their edge (tb/pending). At 0.834 ns both agree.
+G1200_BENCH_PERIOD_NS ?= 0.834
+.PHONY: check-g1200-bench
+check-g1200-bench: eco-src
+	BENCH_DESIGN=$(G1200_ROOT)/design.json BENCH_SRC=$(ECO_SRC) BENCH_PERIOD_NS=$(G1200_BENCH_PERIOD_NS) \
+	    BENCH_BUILD=$(G1200_BUILD)/bench THREADS=$(NUM_CORES) $(PROJECT_DIR)/scripts/sim_bench.sh
