@@ -8,7 +8,8 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
 EQUIV_NETLIST ?= $(PLACED_DIR)/$(TOP)_no_scan_out.v
 
 # sources as sign-off reads them
-EQUIV_SOURCES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+EQUIV_DESIGN ?= $(PROJECT_DIR)/design.json
+EQUIV_SOURCES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(EQUIV_DESIGN)'))['files']))"))
 
 # Libraries: the RTL's own kit cells, and every cell of the placed netlist
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
