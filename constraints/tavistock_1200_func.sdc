@@ -98,7 +98,9 @@ set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)} {
     # scan_en counts from reg_clk here. From clk it would reach the register
     # port's flops in a 0.4 ps window, since twelve core periods of 833.3 ps
-    # end 0.4 ps before a reg_clk edge; from reg_clk the core flops see 832.9 ps.
+    # end 0.4 ps before a reg_clk edge. From reg_clk the core flops see at
+    # least 800.1 ps for setup, and hold against the coincident edges adds
+    # about 20 hold buffers to the scan_en tree, which shift timing doesn't need.
     set_input_delay {*}$register_clock -max 200 [get_ports scan_en]
     set_input_delay {*}$register_clock -min 0 [get_ports scan_en]
     set_input_delay -clock clk 0 [get_ports rst_n]
