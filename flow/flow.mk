@@ -102,6 +102,9 @@ $(eval $(call stamp_rule,floorplan,$(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(FLOW_CONF
 
 $(RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS)
+	@# the later stages' results are gone, so their stamps go too, even where
+	@# their inputs come out the same
+	rm -f $(addprefix $(STAMP_DIR)/,place.sha cts.sha route.sha gds.sha)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
