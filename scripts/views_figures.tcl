@@ -94,11 +94,12 @@ proc pitches {values} {
     lsort -integer -decreasing -stride 2 -index 1 [lsort -real -stride 2 -index 0 $gaps]
 }
 
-# Flops or scan outputs that a net reaches through buffers and inverters
+# Flops or scan outputs that a net reaches through buffers and inverters. A
+# hop across the die can take ten of them, so the search goes 16 deep.
 proc scan_next {net} {
     set found {}
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {
