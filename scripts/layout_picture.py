@@ -6,6 +6,8 @@ from collections import Counter, defaultdict
 import klayout.db as db
 import klayout.lay as lay
 
+import unit_vote
+
 # Top-level instances of each unit (rtl/tavistock.sv)
 UNITS = [
     ("forward pipe", 0xE6194B, ["u_fpipe"]),
@@ -94,42 +96,18 @@ def read_def(path, sizes, blocks):
 def assign_units(cells, nets):
     """Units by name, then the rest by the weighted units of their neighbours.
 
-    Synthesis keeps hierarchical names on the flops only. The clock tree's
-    buffers keep their own colour and cast no vote, since they reach every unit.
+    The clock tree's buffers keep their own colour and cast no vote, since
+    they reach every unit.
     """
-    unit = {}
+    named = {}
     for name in cells:
-        top = name.split(".")[0]
         if "." in name:
-            unit[name] = UNIT_OF.get(top, "rest")
+            named[name] = UNIT_OF.get(name.split(".")[0], "rest")
         elif name.startswith("clkbuf_"):
-            unit[name] = "clock tree"
-    named = set(unit)
-    nets_of = defaultdict(list)
-    for net in nets:
-        for member in net:
-            nets_of[member].append(net)
-
+            named[name] = "clock tree"
     order = [name for name, colour, instances in UNITS]
-    for sweep in range(30):
-        votes = defaultdict(Counter)
-        for name in cells:
-            if name in named:
-                continue
-            for net in nets_of[name]:
-                for other in net:
-                    label = unit.get(other)
-                    if other != name and label and label != "clock tree":
-                        votes[name][label] += 1.0 / (len(net) - 1)
-        changed = 0
-        for name, counter in votes.items():
-            best = max(counter.items(), key=lambda item: (round(item[1], 9), -order.index(item[0])))[0]
-            if unit.get(name) != best:
-                unit[name] = best
-                changed += 1
-        if not changed:
-            break
-    return {name: unit.get(name, "rest") for name in cells}
+    unit = unit_vote.vote(cells, nets, named, silent={"clock tree"}, rank=order.index)
+    return {name: label or "rest" for name, label in unit.items()}
 
 
 def pin_groups(pins, die):

@@ -2,9 +2,10 @@
 """Share of SLVT cells among the standard cells of the final netlist, in total and for each unit."""
 import argparse
 import re
-from collections import Counter
+from collections import Counter, defaultdict
 
 import netlist
+import unit_vote
 
 # Cells outside every unit instance (flattened logic, clock tree, repair
 # buffers) are counted in a row of their own
@@ -87,17 +88,29 @@ def main():
                          if any(units[unit, vt] != placed_units[unit, vt] for vt in ("SL", "L", "R"))})
         netlist.fail(f"netlist and DEF differ in the cells of {' '.join(differ[:10])}")
 
-    # Units by size, then the cells outside them
+    # Units by size, then the cells outside them. Synthesis keeps the unit's
+    # name on flops and clock gates only, so the other cells take the unit of
+    # their neighbours (unit_vote.py)
+    standard = {name: netlist.vt_of(instance.master) for name, instance in design.instances.items()
+                if netlist.vt_of(instance.master) and not netlist.PHYSICAL.match(instance.master)}
+    members = defaultdict(set)
+    for name, instance in design.instances.items():
+        for net in instance.pins.values():
+            if net is not None:
+                members[net].add(name)
+    named = {name: unit_of(name) for name in design.instances if unit_of(name) != TOP}
+    named.update({name: "clock tree" for name in standard if name.startswith("clkbuf_")})
+    voted = unit_vote.vote(list(standard), [sorted(group) for group in members.values()], named, silent={"clock tree"})
+    by_unit = Counter((voted[name] or TOP, vt) for name, vt in standard.items())
     print(f"{'unit':<18} {'cells':>7} {'SLVT':>7} {'LVT':>7} {'RVT':>7} {'SLVT %':>7}")
     sizes = Counter()
-    for (unit, _), count in units.items():
+    for (unit, _), count in by_unit.items():
         sizes[unit] += count
     names = sorted(set(sizes) - {TOP}, key=lambda unit: (-sizes[unit], unit))
     for unit in names + ([TOP] if TOP in sizes else []):
-        counts = [units[unit, vt] for vt in ("SL", "L", "R")]
+        counts = [by_unit[unit, vt] for vt in ("SL", "L", "R")]
         print(f"{unit:<18} {sum(counts):>7} {counts[0]:>7} {counts[1]:>7} {counts[2]:>7} "
               f"{100.0 * counts[0] / sum(counts):>7.2f}")
-
     physical = sum(c for (_, m), c in placed.items() if netlist.PHYSICAL.match(m))
     share = 100.0 * cells["SL"] / total
     print(f"{'total':<18} {total:>7} {cells['SL']:>7} {cells['L']:>7} {cells['R']:>7} {share:>7.2f}")
