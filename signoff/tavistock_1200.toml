@@ -93,7 +93,9 @@ sources.VDD = [["M9", 17.080, 19.470], ["M9", 17.080, 22.670], ["M9", 17.080, 25
 sources.VSS = [["M9", 68.080, 19.470], ["M9", 68.080, 22.670], ["M9", 68.080, 25.870], ["M9", 68.080, 29.070], ["M9", 68.080, 32.270], ["M9", 62.080, 19.470], ["M9", 62.080, 22.670], ["M9", 62.080, 25.870], ["M9", 62.080, 29.070], ["M9", 62.080, 32.270], ["M9", 56.080, 19.470], ["M9", 56.080, 22.670], ["M9", 56.080, 25.870], ["M9", 56.080, 29.070], ["M9", 56.080, 32.270], ["M9", 170.080, 19.470], ["M9", 170.080, 22.670], ["M9", 170.080, 25.870], ["M9", 170.080, 29.070], ["M9", 170.080, 32.270], ["M9", 164.080, 19.470], ["M9", 164.080, 22.670], ["M9", 164.080, 25.870], ["M9", 164.080, 29.070], ["M9", 164.080, 32.270], ["M9", 158.080, 19.470], ["M9", 158.080, 22.670], ["M9", 158.080, 25.870], ["M9", 158.080, 29.070], ["M9", 158.080, 32.270], ["M9", 20.080, 69.470], ["M9", 20.080, 72.670], ["M9", 20.080, 75.870], ["M9", 20.080, 79.070], ["M9", 20.080, 82.270], ["M9", 14.080, 69.470], ["M9", 14.080, 72.670], ["M9", 14.080, 75.870], ["M9", 14.080, 79.070], ["M9", 14.080, 82.270], ["M9", 8.080, 69.470], ["M9", 8.080, 72.670], ["M9", 8.080, 75.870], ["M9", 8.080, 79.070], ["M9", 8.080, 82.270], ["M9", 116.080, 69.470], ["M9", 116.080, 72.670], ["M9", 116.080, 75.870], ["M9", 116.080, 79.070], ["M9", 116.080, 82.270], ["M9", 110.080, 69.470], ["M9", 110.080, 72.670], ["M9", 110.080, 75.870], ["M9", 110.080, 79.070], ["M9", 110.080, 82.270], ["M9", 218.080, 69.470], ["M9", 218.080, 72.670], ["M9", 218.080, 75.870], ["M9", 218.080, 79.070], ["M9", 218.080, 82.270], ["M9", 212.080, 69.470], ["M9", 212.080, 72.670], ["M9", 212.080, 75.870], ["M9", 212.080, 79.070], ["M9", 212.080, 82.270], ["M9", 206.080, 69.470], ["M9", 206.080, 72.670], ["M9", 206.080, 75.870], ["M9", 206.080, 79.070], ["M9", 206.080, 82.270], ["M9", 68.080, 119.470], ["M9", 68.080, 122.670], ["M9", 68.080, 125.870], ["M9", 68.080, 129.070], ["M9", 68.080, 132.270], ["M9", 62.080, 119.470], ["M9", 62.080, 122.670], ["M9", 62.080, 125.870], ["M9", 62.080, 129.070], ["M9", 62.080, 132.270], ["M9", 56.080, 119.470], ["M9", 56.080, 122.670], ["M9", 56.080, 125.870], ["M9", 56.080, 129.070], ["M9", 56.080, 132.270], ["M9", 170.080, 119.470], ["M9", 170.080, 122.670], ["M9", 170.080, 125.870], ["M9", 170.080, 129.070], ["M9", 170.080, 132.270], ["M9", 164.080, 119.470], ["M9", 164.080, 122.670], ["M9", 164.080, 125.870], ["M9", 164.080, 129.070], ["M9", 164.080, 132.270], ["M9", 158.080, 119.470], ["M9", 158.080, 122.670], ["M9", 158.080, 125.870], ["M9", 158.080, 129.070], ["M9", 158.080, 132.270]]
 
 # Planted faults, one for each of the project's own checks, on the speed
-# grade's layout, and one each for its floorplan and its views. Each build
+# grade's layout, and one each for its floorplan and its views. The grade's
+# bench rows in tb/pending keep it from the release bars, so its faults run
+# in every whole run rather than at release only. Each build
 # damages the grade's final files (or a file of the ECO's source tree, which
 # the grade takes its RTL and bench from), and each command runs the check on
 # them with the grade's layout, check folder, source tree, constraints and
@@ -105,7 +107,7 @@ name = "clock_gates_open"
 build = "python3 tests/faults/ungate_flops.py --all --netlist build/g1200/flow/results/asap7/tavistock/base/6_final.v"
 command = "make check-power FINAL_DIR=build/g1200/flow/results/asap7/tavistock/base FINAL_NAME=6_final CHECKS_DIR=build/g1200/checks CHECKS_SRC=build/eco/src CHECK_SDC=constraints/tavistock_1200_func.sdc CHECK_PERIOD_NS=0.8333"
 says = "FAIL: idle share"
-release = true
+release = false
 needs = ["build/g1200/flow/results/asap7/tavistock/base/6_final.v", "build/g1200/flow/results/asap7/tavistock/base/6_final.spef"]
 
 [[fault]]
@@ -113,7 +115,7 @@ name = "sad_tree_ungated"
 build = "python3 tests/faults/ungate_flops.py --unit u_sad --netlist build/g1200/flow/results/asap7/tavistock/base/6_final.v"
 command = "make check-gated-flops FINAL_DIR=build/g1200/flow/results/asap7/tavistock/base FINAL_NAME=6_final CHECKS_DIR=build/g1200/checks CHECKS_SRC=build/eco/src CHECK_SDC=constraints/tavistock_1200_func.sdc CHECK_PERIOD_NS=0.8333"
 says = "below the specification's 95"
-release = true
+release = false
 needs = ["build/g1200/flow/results/asap7/tavistock/base/6_final.v"]
 
 [[fault]]
@@ -121,7 +123,7 @@ name = "slvt_repair"
 build = "python3 tests/faults/swap_to_slvt.py --netlist build/g1200/flow/results/asap7/tavistock/base/6_final.v --def build/g1200/flow/results/asap7/tavistock/base/6_final.def"
 command = "make check-slvt FINAL_DIR=build/g1200/flow/results/asap7/tavistock/base FINAL_NAME=6_final CHECKS_DIR=build/g1200/checks CHECKS_SRC=build/eco/src CHECK_SDC=constraints/tavistock_1200_func.sdc CHECK_PERIOD_NS=0.8333"
 says = "above the specification's 28"
-release = true
+release = false
 needs = ["build/g1200/flow/results/asap7/tavistock/base/6_final.v", "build/g1200/flow/results/asap7/tavistock/base/6_final.def"]
 
 # The x-check and BIST faults take the release's own patches, applied to the
@@ -132,7 +134,7 @@ name = "res_valid_no_reset"
 build = "patch build/eco/src/rtl/res_out.sv tests/faults/res_valid_no_reset.patch"
 command = "make check-xcheck CHECK_THREADS=1 FINAL_DIR=build/g1200/flow/results/asap7/tavistock/base FINAL_NAME=6_final CHECKS_DIR=build/g1200/checks CHECKS_SRC=build/eco/src CHECK_SDC=constraints/tavistock_1200_func.sdc CHECK_PERIOD_NS=0.8333"
 says = "res_valid is x after reset"
-release = true
+release = false
 needs = ["build/g1200/flow/results/asap7/tavistock/base/6_final.v"]
 
 [[fault]]
@@ -140,7 +142,7 @@ name = "crossed_scan_chains"
 build = "python3 tests/faults/cross_scan_chains.py --netlist build/g1200/flow/results/asap7/tavistock/base/6_final.v --report build/g1200/flow/results/asap7/tavistock/base/scan_chains.txt"
 command = "make check-scan CHECK_THREADS=1 FINAL_DIR=build/g1200/flow/results/asap7/tavistock/base FINAL_NAME=6_final CHECKS_DIR=build/g1200/checks CHECKS_SRC=build/eco/src CHECK_SDC=constraints/tavistock_1200_func.sdc CHECK_PERIOD_NS=0.8333"
 says = "the chains of the netlist are broken"
-release = true
+release = false
 needs = ["build/g1200/flow/results/asap7/tavistock/base/6_final.v", "build/g1200/flow/results/asap7/tavistock/base/scan_chains.txt"]
 
 [[fault]]
@@ -148,7 +150,7 @@ name = "unbalanced_scan_chains"
 build = "python3 tests/faults/unbalance_scan_chains.py --netlist build/g1200/flow/results/asap7/tavistock/base/6_final.v --report build/g1200/flow/results/asap7/tavistock/base/scan_chains.txt"
 command = "make check-scan CHECK_THREADS=1 FINAL_DIR=build/g1200/flow/results/asap7/tavistock/base FINAL_NAME=6_final CHECKS_DIR=build/g1200/checks CHECKS_SRC=build/eco/src CHECK_SDC=constraints/tavistock_1200_func.sdc CHECK_PERIOD_NS=0.8333"
 says = "differ by more than 5%"
-release = true
+release = false
 needs = ["build/g1200/flow/results/asap7/tavistock/base/6_final.v", "build/g1200/flow/results/asap7/tavistock/base/scan_chains.txt"]
 
 [[fault]]
@@ -156,7 +158,7 @@ name = "stuck_source_bit"
 build = "patch build/eco/src/tb/models/fakeregfile_64x64.sv tests/faults/stuck_source_bit.patch"
 command = "make check-mbist CHECK_THREADS=1 FINAL_DIR=build/g1200/flow/results/asap7/tavistock/base FINAL_NAME=6_final CHECKS_DIR=build/g1200/checks CHECKS_SRC=build/eco/src CHECK_SDC=constraints/tavistock_1200_func.sdc CHECK_PERIOD_NS=0.8333"
 says = "BIST_FAIL 00000400, expected 00000000"
-release = true
+release = false
 needs = ["build/g1200/flow/results/asap7/tavistock/base/6_final.v"]
 
 # The patch changes the base RTL (rtl/interp_read.sv). The grade's synthesis
@@ -169,7 +171,7 @@ patch = "tests/faults/read_enable_stuck.patch"
 build = "make g1200-synth"
 command = "make check-enables ENABLES_NETLIST=build/g1200/synth/tavistock.v FINAL_DIR=build/g1200/flow/results/asap7/tavistock/base FINAL_NAME=6_final CHECKS_DIR=build/g1200/checks CHECKS_SRC=build/eco/src CHECK_SDC=constraints/tavistock_1200_func.sdc CHECK_PERIOD_NS=0.8333"
 says = "u_fwin_p0_odd read-enabled in"
-release = true
+release = false
 needs = ["build/g1200/synth/tavistock.v"]
 
 # The grade has a floorplan of its own, judged on its databases as they stand
@@ -178,7 +180,7 @@ name = "turned_window_macro"
 build = "bash tests/faults/turn_macro.sh build/g1200/flow/results/asap7/tavistock/base"
 command = "make g1200-check-floorplan-db NUM_CORES=1"
 says = "u_bwin_p0_even.u_macro is MX, not R180"
-release = true
+release = false
 needs = ["build/g1200/flow/results/asap7/tavistock/base/2_floorplan.odb", "build/g1200/flow/results/asap7/tavistock/base/3_place.odb"]
 
 [[fault]]
@@ -186,5 +188,5 @@ name = "abstract_without_res_valid"
 build = "python3 tests/faults/drop_lef_pin.py --lef build/g1200/views/tavistock.lef"
 command = "make check-views-only VIEWS_DIR=build/g1200/views VIEWS_RESULTS=build/g1200/flow/results/asap7/tavistock/base VIEWS_CHANNEL=1"
 says = "netlist port res_valid has no LEF pin"
-release = true
+release = false
 needs = ["build/g1200/views/tavistock.gds", "build/g1200/views/tavistock.spef", "build/g1200/views/tavistock.v", "build/g1200/views/tavistock_SS.lib", "build/g1200/views/tavistock_TT.lib", "build/g1200/views/tavistock_FF.lib", "build/g1200/flow/results/asap7/tavistock/base/6_final.def"]
