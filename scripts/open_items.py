@@ -40,7 +40,7 @@ def main():
         sys.exit(f"FAIL: cannot read the report {sys.argv[1]}: {error}")
     failed = []
     for check, result in checks.items():
-        if result.get("status") in ("fail", "error"):
+        if result.get("status") in ("fail", "error", "open"):
             items = [item["name"] for item in result.get("items", []) if item.get("status") in ("fail", "error")]
             failed += [f"{check}:{item}" for item in items] or [check]
     keys = rows(sys.argv[2:], level)
