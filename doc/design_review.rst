@@ -268,3 +268,112 @@ does with it and the run that holds it.
        exact ``clk`` edge, and a 4 x 2 field must give the model's packets.
        The same then runs in functional use.
      - ``resets``
+
+Speed grade 1200
+----------------
+
+The plan of the speed grade (the specification's section of that name) was
+read by two reviewers who had no part in it, one on clocking, constraints
+and ports, the other on implementation, SLVT, power and drop. They worked
+from the plan, the grade's constraints and settings and its first routed
+layout, which still had pins of its own. Each row gives the failing case
+they ran or computed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 31
+     - The bench fails at the grade's period. It toggles ``clk`` every
+       ``period_ns / 2`` at a 1 ps precision, so ``+period_ns=0.8333``
+       draws 417 ps half periods and ``clk`` runs at 834 ps, while
+       ``race_write`` counts edges at 833.3 ps. After 38,590 cycles the
+       ``regs`` run reports "descriptor 74 did not move at the edge -2
+       cycles from the write", and sign-off's bench, gate-level ``regs``
+       runs, coverage and mutants fail with it. The same bench passes at
+       0.832, 0.834 and 1.0 ns.
+     - high
+     - The bench is locked, so the rows stand in ``tb/pending`` with the
+       failing case. The constraints and the limits keep 833.3 ps, which
+       sign-off times, and every bench run is also run on the grade's RTL
+       at 0.834 ns, a period the bench draws exactly.
+     - ``tb/pending``, ``make check-g1200-bench`` (12 of 12 at 0.834 ns;
+       ``regs`` fails at 0.8333 ns)
+   * - 32
+     - The grade does not keep 1.0's pins. The first layout's pins were
+       placed from its own placement inside 1.0's bands, and sign-off's
+       ``frozen`` found 595 pins moved (``desc_data[122]`` from y 113.676 to
+       79.692 um) and 520 out of order.
+     - high
+     - Every signal pin is placed where 1.0's final layout has it
+       (``flow/pins_1200.tcl``, generated from 1.0's DEF by
+       ``scripts/copy_pins.py``). With those pins the free placement put
+       the result queue on the west side, and ``res_ready`` missed by 77 ps
+       after the tree, so the queue is held in a region by its pins on the
+       east edge.
+     - sign-off ``frozen`` and ``slack`` on the grade
+   * - 33
+     - The comment on ``scan_en`` in the grade's constraints says the core
+       flops see 832.9 ps from ``reg_clk``. The timer takes 800.1 ps for
+       setup and the coincident edges for hold, and hold repair put about
+       20 buffers on the ``scan_en`` tree, which 1.0's tree does not have.
+     - low
+     - The comment gives the timer's figures. The buffers stay, because
+       an exception on ``scan_en`` that only the flow reads can't be held
+       by the stage check, and shift timing at 10 ns has room for them.
+     - sign-off ``slack`` in shift mode
+   * - 34
+     - The abstract is a drop-in for the floorplan only. The grade's ``clk``
+       arrives 257.7, 195.0 and 161.0 ps after the pin at SS, TT and FF,
+       against 342.6, 242.1 and 185.7 ps on 1.0, so a chip balanced for 1.0
+       gives every ``clk`` input about 85 ps less setup at SS.
+     - low
+     - The integration notes give the grade's own figures and say that a
+       chip balances its clock again when it changes grade.
+     - ``make g1200-views`` figures against the integration notes
+   * - 35
+     - The tree builder chose SLVT buffers for the whole clock tree
+       (2,021 cells, 26.5% of the grade's SLVT), where 1.0's tree is RVT,
+       and clock power at TT grew 1.25 times against 1.2 for the rate.
+     - medium
+     - The plan budgets the SLVT share by role: the tree, then the filter
+       lanes and the scorer. The total stays at 11.3%, under the 28% cap,
+       so the tree keeps its buffers.
+     - ``make check-slvt`` (clock tree row)
+   * - 36
+     - ``make check-slvt`` named each cell's unit from its instance name,
+       so 80% of the cells and 97% of the SLVT fell in ``top`` and the
+       filters' share could not be read.
+     - medium
+     - Cells without a unit name take the unit that their neighbours on
+       shared nets weigh most (``scripts/unit_vote.py``, the same vote
+       that colours the layout picture), and the clock tree has a row of
+       its own.
+     - ``make check-slvt``
+   * - 37
+     - The plan counted sixteen filter lanes as eight horizontal and eight
+       vertical in each pipe, and split the late ends 327 and 298. The
+       vertical filter has ten lanes a pipe, and the split is 416
+       horizontal and 209 vertical.
+     - low
+     - The sixteen lanes are the horizontal filter's eight in each pipe,
+       and the table gives 416 and 209.
+     - ``make path-classes``
+   * - 38
+     - The plan's 54.6% starting utilization came from the first trial's
+       netlist without SLVT.
+     - low
+     - The plan quotes the floorplan check on the grade's own netlist.
+     - ``make g1200-check-floorplan-db``
+   * - 39
+     - The plan gave no power or drop at 1.2 GHz. The first layout drew
+       143.5 mW, with 1.897% on VDD and 1.602% on VSS, so VSS grew faster
+       than the power.
+     - low
+     - The plan gives the measured power and drop of the grade's layout.
+     - sign-off ``power`` and ``ir`` on the grade

@@ -18,10 +18,34 @@ have timing arcs to ``clk`` in the models, with the budget of the other
 descriptor bits, and ``res_data`` bits [51:46] carry it back in beat 3.
 The grid, the feed points and the drop are those of 1.0 within rounding.
 On the 1.1 views the worst internal hold at FF is +13.6 ps, against +13.8
-ps for 1.0, which we attribute to the load that the ECO's six ranker flops add
-to a branch of the result clock gate's tree (not traced further). The
-figures below are those of 1.0; the 1.1 ones are in
-``build/eco/views/reports/figures.txt`` and the README.
+ps for 1.0. Timing the two layouts side by side shows why: the capture
+clock of that scan hop arrives 0.21 ps later and the launch clock 0.05 ps
+later, because the ECO's new wires couple to clock nets that it did not
+reroute (``clknet_0__014014_`` gains 0.16 fF, 0.11 fF of it to one new
+net). With 1.0's parasitics the 1.1 database times exactly as 1.0. 1.1's
+own internal hold margin is therefore +13.6 ps at FF, and the top should
+take that figure for 1.1. The worst port hold (+13.1 ps, shift mode) moved
+because the port budgets' reference pin is the register whose arrival lies
+nearest the mean, and the ECO's 0.06 ps shift of the mean picked another
+one; mode for mode, func mode went from +13.3 to +14.3 ps and shift mode
+from +14.5 to +13.1 ps. The figures below are those of 1.0; the 1.1 ones
+are in ``build/eco/views/reports/figures.txt`` and the README.
+
+The speed grade 1200 (release 1.2) is 1.1's function laid out anew for
+``clk`` at 833.3 ps, and ``make g1200-views`` builds its views into
+``build/g1200/views/``. It keeps 1.0's die, outline, pins, pin order and
+grid, so its abstract takes 1.0's place in the chip floorplan and the
+routes to it stay. Its timing is its own. On its views ``clk`` arrives
+241.3, 182.5 and 150.3 ps after the pin at SS, TT and FF (skew 30.1, 23.9
+and 24.2 ps), against 342.6, 242.1 and 185.7 ps on 1.0, and ``reg_clk``
+136.8, 96.8 and 74.2 ps. A chip that changes grade must balance its clock
+to the grade's arrivals again, or every ``clk`` input of the block loses
+about 100 ps of setup at SS. The SS model gives ``clk`` a minimum period of
+825.2 ps. Inside the block the worst setup slack at SS is +8.1 ps and the
+worst hold slack at FF +16.1 ps (``u_pred_buf.words[18][108]`` to
+``u_pred_buf.words[19][108]``, a scan hop), which is the internal hold
+margin that the grade hands over. Its power and drop are in the README's
+1.2 table; the drop stays under the specification's 2.4% on 1.0's grid.
 
 Outline and pins
 ----------------

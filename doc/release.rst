@@ -1,6 +1,64 @@
 Tavistock-MD release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the speed grade 1200: the function of 1.1, unchanged in
+ports, registers and cycles, laid out anew for ``clk`` at 833.3 ps
+(1.2 GHz). It serves about 38 channels of 1080i at 60 fields/s against
+about 32 for 1.0 and 1.1. It is the layout of commit 148bff4 (DEF sha256
+ad6c40791b463175), in 1.0's die and with every pin where 1.0 has it, so
+it fits 1.0's place in a chip floorplan. Its timing models are new, and
+its clock arrives about 100 ps earlier than 1.0's, so a chip balances its
+clock tree again when it changes grade (the integration notes give the
+figures).
+
+Its whole sign-off gave ``SIGNOFF OPEN tavistock_1200: 25 passed; open:
+bench, coverage, mutants, gatesim``, and its own checks passed 7 of 7
+(runs/14_speed_grade.rst). Setup at SS is +16.6 ps and hold at FF +14.4 ps
+in both modes, the SLVT share is 12.7%, sign-off's power is 143.6 mW with
+1.89% of static drop on VDD, and idle and quarter load take 2.6% and 25.5%
+of full load. The grade is not signed off, because the locked bench draws
+``clk`` at 834 ps for a period of 833.3 ps and its register run then misses
+its edges, which fails the bench, the gate-level register runs, coverage
+and mutants. The same RTL passes every bench run at 0.834 ns. These five
+rows stand in ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - clock
+     - 1.0 GHz
+     - 1.2 GHz
+   * - cells after layout
+     - 66,299
+     - 66,819
+   * - cell area
+     - 10,541 um2
+     - 10,559 um2
+   * - setup at SS, hold at FF
+     - +47.4 ps, +13.1 ps
+     - +16.6 ps, +14.4 ps
+   * - internal hold at FF (views report)
+     - +13.6 ps
+     - +16.1 ps
+   * - SLVT share
+     - 0%
+     - 12.7%
+   * - power, static drop on VDD
+     - 119.1 mW, 1.57%
+     - 143.6 mW, 1.89%
+   * - idle and quarter-load shares, gated flops
+     - 2.1%, 25.2%, 99.6%
+     - 2.6%, 25.5%, 99.6%
+   * - scan
+     - 16 chains of 822 to 829 flops
+     - 16 chains of 823 or 824 flops
+
 Release 1.1
 -----------
 

@@ -476,3 +476,126 @@ RTL and bench changes are patches in ``eco/`` that the build applies to a
 copy of the sources, so that the 1.0 sources still rebuild the released
 layout unchanged. The ECO's steps and figures are in the README and the
 release note.
+
+Speed grade 1200
+----------------
+
+Headends that need more channels per block take a faster part. At 1.2 GHz
+the 128 cycles per MB serve about 38 channels of 1080i at 60 fields/s,
+against about 32 at 1.0 GHz. The speed grade is 1.1's function laid out
+anew with ``clk`` at 833.3 ps. Its ports, outline, pins and pin order are
+1.0's, so either grade drops into the same chip floorplan. The port budgets
+stay 450, 400 and 500 ps, because the logic and wires outside the block do
+not get faster with our clock, so every port path has 167 ps less inside
+the block than at 1.0 GHz. The register port and scan shift stay at
+100 MHz, and the macro power counted for the drop scales with the clock
+rate to 6.0, 8.4 and 3.6 mW.
+
+We read 1.1's routed layout at 833.3 ps before the first layout of the
+grade: the ECO database with its extracted parasitics, the grade's
+constraints and the slow corner (``make path-classes``). It misses by
+123.7 ps, with 1,456 late endpoints and a TNS of 81.9 ns. No class stands
+out by much. The whole design was closed at 1.0 GHz with 47 ps to spare,
+and every class now misses by most of the 167 ps that the clock took away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class (endpoint)
+     - worst
+     - late ends
+     - fix
+   * - horizontal filter terms of both pipes (``u_horizontal``,
+       ``main_term``, ``outer_term``, ``side_term``, ``result``)
+     - -123.7 ps
+     - 416
+     - synthesis at 833.3 ps, SLVT, sizing
+   * - vertical filter terms of both pipes
+     - -112.8 ps
+     - 209
+     - synthesis at 833.3 ps, SLVT, sizing
+   * - compensation products and sums (``u_compensate``)
+     - -120.9 ps
+     - 256
+     - synthesis at 833.3 ps, SLVT
+   * - SAD tree pairs, candidates and sums (``u_sad``)
+     - -119.1 ps
+     - 188
+     - synthesis at 833.3 ps, SLVT
+   * - vector cost (``u_mv_cost``)
+     - -116.6 ps
+     - 82
+     - synthesis at 833.3 ps
+   * - window read enables and slots (``u_read``)
+     - -113.3 ps
+     - 20
+     - sizing, placement
+   * - result data and queue pointer from ``res_ready``
+     - -112.1 ps
+     - 65
+     - port buffer kept, sizing
+   * - ``_ready`` outputs and clock gate enables from ports
+     - -96.3 ps
+     - 99
+     - port buffers kept, sizing
+   * - direct vectors (``u_direct``)
+     - -91.8 ps
+     - 29
+     - synthesis at 833.3 ps
+   * - sequencer, fills and ``MB_COUNT``
+     - -103.3 ps
+     - 21
+     - synthesis at 833.3 ps
+
+The fixes are implementation only. Synthesis at the new period rebuilds
+the arithmetic for it, and the SLVT cells join both synthesis and timing
+repair. The floorplan and the pins stay 1.0's, and every signal pin stands
+where 1.0's final layout has it. No useful skew is planned, because the
+port registers must stay within 5% of the period (41.7 ps) of their mean
+clock arrival, and the classes inside the block miss by too little to pay
+for it. A pipeline change is kept for a class that these cannot close.
+
+Two trials set the rest. With LVT and RVT only, the worst path after the
+tree still missed by 92 ps, and with SLVT by 36 ps. Held to 1.0's pins, the
+placer put the result queue beside the ranker on the west side, and
+``res_ready``, whose 450 ps input budget leaves about 330 ps inside the
+block, crossed the die to it and missed by 77 ps. The result queue is
+therefore held in a region of 24 x 44 um by its pins on the east edge.
+With that, the layout meets 833.3 ps after the tree and at global route,
+and its closest classes are the filter lanes, the SAD pairs and the
+compensation products (the run records give each step).
+
+The SLVT budget follows from the specification's 28% of cells, about
+18,700 of the 66,800 cells after layout. The tree builder takes SLVT
+buffers for the whole clock tree (about 2,100 cells), which the budget
+gives first. Of the logic, the sixteen filter lanes (the horizontal
+filter's eight in each pipe) have the first claim, because the
+requirements name them as the place where the cap bites and they hold 416
+of the 1,456 late ends; the vertical filter's ten lanes a pipe, the SAD
+tree and the compensation come next. Repair takes SLVT only where a path
+needs it, so the grade's layout uses 12.7%: the two pipes 10.3% and 9.7%
+of their cells, the SAD tree 13.8%, the result queue 20.7%, and no other
+unit over 17%. ``make check-slvt`` gives the share of every unit. The
+combinational cells have no unit in their names, so each takes the unit of
+its neighbours on shared nets, as ``scripts/unit_vote.py`` votes.
+
+The grade's netlist needs no more room than 1.0's die gives it. The
+floorplan check reads 54.4% starting utilization in 1.0's core, inside the
+54% plus or minus 2 points, so the grade keeps 1.0's die (226.638 x
+151.74 um, 34,390 um2), outline, pins and pin order, and its abstract fits
+1.0's place in a chip floorplan. Its clock arrives earlier than 1.0's, so
+a chip balances its tree again when it changes grade, from the figures in
+the integration notes.
+
+At 1.2 GHz the block draws about 144 mW in sign-off's power, against 119 mW
+at 1.0 GHz, since the macro allowances and the switching scale with the
+clock. 1.0's grid holds the drop under the 2.4% that the specification
+allows at the measured load (the README gives the figures of the release
+run).
+
+The bench draws its clock in half periods at a 1 ps precision, so
+``+period_ns=0.8333`` runs ``clk`` at 834 ps, and the register run's race
+writes, which count edges at 833.3 ps, land on the wrong edge after about
+1,200 cycles. The bench is fixed, so those runs stand as pending rows, and
+``make check-g1200-bench`` runs every bench run on the grade's RTL at
+0.834 ns, which the bench draws exactly.

@@ -81,7 +81,7 @@ def read_def(path, sizes, blocks):
         if "USE POWER" in statement or "USE GROUND" in statement:
             continue
         name = statement.split()[1]
-        x, y = re.search(r"\+ PLACED \( (-?\d+) (-?\d+) \)", statement).groups()
+        x, y = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement).groups()
         pins.append((name, int(x) / units, int(y) / units))
 
     nets = []

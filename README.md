@@ -11,6 +11,9 @@ costs. It is one flat ASAP7 block at 1.0 GHz with 51,857 standard cells at
 synthesis (66,206 after layout) and eleven SRAM macros, and handles one
 macroblock every 114 cycles. Release 1.1 also returns each descriptor's
 channel with its result, made as an ECO on the routed layout of 1.0.
+Release 1.2 is the speed grade 1200: 1.1's function laid out anew for 1.2
+GHz in 1.0's die, with 1.0's pins, so that either grade fits the same chip
+floorplan (its picture is runs/layout_1200.png).
 
 ![Floorplan of the final block](runs/layout.png)
 
@@ -77,6 +80,34 @@ database. The ECO is judged by `signoff/tavistock_eco1.toml`.
 | SRAM enables | only when accessed | at most the model's accesses for every macro | `make eco-own-checks` |
 | LVS, DRC | clean; every window with a new cell or rerouted net checked | LVS passes; DRC passes on the default draw and seeds 1 to 5, which cover 30 of the 34 windows that the ECO touched; 4 on the west edge are not checked (open) | sign-off `lvs`, `drc`, `scripts/eco_windows.py` |
 
+### Release 1.2 (speed grade 1200)
+
+The speed grade is judged by `signoff/tavistock_1200.toml` against the
+locked limits of that name, which keep every target and move only the clock:
+`clk` at 833.3 ps, the crossings' bound at one core period and the macro power
+for the drop scaled to the clock rate. Every figure comes from the grade's
+whole sign-off and own checks on the main tree at commit 148bff4 (DEF
+sha256 ad6c40791b463175, runs/14_speed_grade.rst), which are the layout and
+runs that `make release` repeats on a clean checkout of that commit.
+
+| target | limit | measured on the speed grade's layout | by |
+| --- | --- | --- | --- |
+| clock | 1.2 GHz (833.3 ps) at SS, 0.63 V, 100 C, 5% OCV | setup +16.6 ps (SS), hold +14.4 ps (FF), both modes | sign-off `slack` |
+| hold repair and internal hold handed over | flow margin 18 ps as 1.0 | repaired to 18 ps; +16.1 ps at FF inside the block (views report) | `make g1200-views` |
+| uncertainty | 30 / 10 ps core, 300 / 10 ps register port | as constrained | sign-off `sdc` |
+| port budgets | 450 / 400 ps in, 500 ps out, 5 ns register port | met; port registers within 11.5 ps of their mean (limit 41.7 ps) | sign-off `sdc`, `clocks` |
+| throughput and latency | 128 and 160 cycles | 114 and 146 cycles (ratios 0.89, 0.91) | bench, sign-off `goals` |
+| SLVT share | at most 28% of cells | 12.7% (8,510 of 66,819); pipes 10.3% and 9.7%, SAD tree 13.8%, clock tree 100% of its 2,132 buffers | `make check-slvt` |
+| idle and quarter-load power | at most 15% and 40% of full load | 2.6% and 25.5%, from the bench's activity at 1.2 GHz | `make g1200-own-checks` |
+| gated flops | at least 95% | 99.6% | `make g1200-own-checks` |
+| static IR drop | 3% at 1.25 times full load (2.4% at the measured load) | VDD 1.89% (13.2 mV), VSS 1.75% (12.2 mV) at 143.6 mW | sign-off `power`, `ir` |
+| outline, pins | 1.0's die, pins and pin order, 54% plus or minus 2 points at the floorplan | 226.638 x 151.740 um kept, every pin and the pin order kept; 54.4% at the floorplan (57.7% after layout) | sign-off `frozen`, `scripts/check_floorplan.tcl` |
+| routing layers | signals on M1 to M7 | M2 to M7, 0 global route overflow, 0 router violations, 455,616 um of wire | sign-off `routing` |
+| scan | chains within 5%, a shift through every chain | 16 chains of 823 or 824 flops, shifted | `make g1200-own-checks` |
+| memory BIST, macro enables | as 1.0 | pass on the final netlist | `make g1200-own-checks` |
+| LVS, DRC | clean | pass (DRC on the default draw of 74 windows) | sign-off `lvs`, `drc` |
+| bench, gate-level runs, coverage, mutants | pass | open: the locked bench draws `clk` at 834 ps for 833.3 (see Status) | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+
 ## Status
 
 Release 1.0 is the layout of commit efd60c6. `make release` on a clean
@@ -100,6 +131,24 @@ efd60c6. The ECO's release bars were run on the same build after commit
 fead8be, which changes only the recipe of one planted fault (the first
 version patched the ECO's source copy, which the fault's own synthesis made
 again, so the check passed on the damaged copy): every item up to the planted faults passed, and the nine faults had not ended when the run was stopped for time, so they are open.
+
+Release 1.2, the speed grade, is the layout of commit 148bff4. Its whole
+sign-off gives `SIGNOFF OPEN tavistock_1200: 25 passed; open: bench,
+coverage, mutants, gatesim`, with setup, hold, ports, drop, DRC, LVS,
+frozen pins and outline and every other check passed, and its own checks
+pass 7 of 7. It is not signed off. The five open rows stand in `tb/pending`
+and come from one defect of the locked bench: it toggles `clk` every half
+period at a 1 ps precision, so `+period_ns=0.8333` runs the clock at 834 ps
+while the register run's race writes count edges at 833.3 ps, and after
+38,590 cycles descriptor 74 "did not move at the edge -2 cycles from the
+write". Coverage and mutants need that run to pass on the clean RTL, so
+they could not run. The same RTL passes all twelve runs at 0.834 ns
+(`make check-g1200-bench`), a period that the bench draws exactly, and
+`scripts/open_items.py` holds the sign-off to exactly those five rows. The
+grade's planted faults run in its whole sign-off, since the release bars
+allow no open item. `make release` on a clean checkout of commit 148bff4
+was started to repeat all three levels; its record follows in runs/ when
+it ends.
 
 Closed for both releases: every check of the whole sign-off and the release
 bars with their planted faults, the own checks, the macro enables with each
@@ -127,26 +176,31 @@ What is estimated or left open:
   were not checked.
 - Sign-off's `rtl` check leaves 165 compare points of 1.0 and 163 of 1.1
   (compensation products, `u_direct.fwd_x` and `fwd_y`, a mode cost) to
-  20,000 random cycles. On 1.0, `make equivalence-final` brings those
-  register words out as ports and proves them with the equivalence tool (97
-  s on the release layout). On 1.1 the same job gave no answer within its
-  1,200 s budget, so those 163 points of 1.1 rest on random cycles only;
-  sign-off's `equiv` check proves the ECO netlist equal to the patched RTL's
-  synthesis.
+  20,000 random cycles. `make equivalence-final` brings those register
+  words out as ports and proves them with the equivalence tool: on 1.0 in
+  97 s, and on 1.1 (`make eco-equivalence-final`, two threads) in 65 s, which
+  covers all 163 points that the rtl check of 1.1 left (runs/14_speed_grade.rst).
+  The earlier run of that job on 1.1 gave no answer within 1,200 s; the
+  cause was not found. A run of the rtl check that leaves other points
+  would not be covered by that proof.
 - Survivor 4 (a read enable of the backward pipe stuck at 1) only adds reads
   that no output uses; no port shows it, and `make check-enables` fails on
   it. Mutant 99 of the 1.1 draw is proved only at the ranker's packets and
   the result queue's outputs, so a scan shift-out could still see it.
-- Hold margin of 1.1 (open). Sign-off's hold check passes, but the ECO
-  layout's internal hold at FF is +13.6 ps (views report, the scan hop from
-  `u_mv_cost.half_cost[0][6]` to `u_res_out.entry[1][221]`), 0.2 ps under
-  the +13.8 ps that 1.0 handed over to integration, and its worst port path
-  (`bwin_data[125]`, shift mode) is +13.1 ps against +13.3 ps. Neither path
-  has a new cell or rerouted net. The ranker's six channel flops joined a
-  branch of the result clock gate's tree and load it, and the port budgets
-  count from a mean clock arrival that now includes six more port flops; we
-  take these to be the causes, which were not traced further. The hold round
-  rechecks the new flops' own clock nets but not the rest of a gate's tree.
+- Hold margin of 1.1 (open). The ECO layout's internal hold at FF is
+  +13.6 ps (the scan hop from `u_mv_cost.half_cost[0][6]` to
+  `u_res_out.entry[1][221]`), 0.16 ps under the +13.8 ps that 1.0 handed
+  over. Timing both layouts side by side traced it: the hop's capture clock
+  arrives 0.21 ps later and its launch clock 0.05 ps later, because the
+  ECO's new wires couple to released clock nets (`clknet_0__014014_` gains
+  0.16 fF, 0.11 fF of it to one new net), and the 1.1 database timed with
+  1.0's parasitics gives 1.0's figures exactly. The worst port path moved
+  because the reference pin of the port budgets was chosen again after a
+  0.06 ps shift of the mean. A hold round that buffers every internal end
+  under 1.0's margin was tried on a copy of the ECO database and raised the
+  internal hold to +14.6 ps with one buffer; it was not made part of the ECO,
+  since it moves 1.1's layout and would need its sign-off and DRC windows
+  again, so 1.1 hands over +13.6 ps, as the integration notes say.
 
 ## Building and testing
 
@@ -160,7 +214,7 @@ The layout is repeatable at a fixed `NUM_CORES` (6 by default).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench with coverage and mutants, the flow through global placement with its floorplan, scan, stage-constraint and feed-point checks, equivalence of the placed netlist with the RTL, the early sign-off, the proofs on mutant 94 and on `MB_COUNT`'s wrap, and the 1.1 bench with the proof on its mutant 99 |
+| `make ci` | the test command: bench with coverage and mutants, the flow through global placement with its floorplan, scan, stage-constraint and feed-point checks, equivalence of the placed netlist with the RTL, the early sign-off, the proofs on mutant 94 and on `MB_COUNT`'s wrap, the 1.1 bench with the proof on its mutant 99, and the speed grade's flow through global placement with its floorplan check, equivalence, early sign-off and bench |
 | `make bench` | the twelve testbench runs of 1.0 in Verilator |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the 1.0 flow stage by stage; a stage reruns when its inputs' content changes |
 | `make views` | the hand-off views of 1.0 and their check, with the integration figures report |
@@ -168,13 +222,16 @@ The layout is repeatable at a fixed `NUM_CORES` (6 by default).
 | `make eco-src` | the 1.1 sources: `eco/*.patch` applied to a copy of the RTL, bench and model in `build/eco/src`, with the cases that the patched model writes |
 | `make eco-gds`, `eco-views`, `eco-own-checks` | the 1.1 ECO on 1.0's routed database (patched synthesis, `eco/patch.py`, `eco/layout.tcl`, `eco/repair.tcl`, the flow's final steps), its views and its own checks |
 | `make check-eco-function` | the 1.1 bench on the patched RTL (`--only lock,design,bench` of the ECO configuration) |
-| `make signoff` | from a clean checkout: 1.0's layout, views, sign-off and own checks, then the same for the 1.1 ECO |
-| `make release` | `make signoff`, then `signoff run --release` with the planted faults for both releases |
+| `make g1200-synth`, `g1200-place`, ..., `g1200-gds`, `g1200-views` | the speed grade's flow stage by stage and its views, in `build/g1200` |
+| `make g1200-own-checks`, `check-g1200-bench` | the own checks on the speed grade's layout at its clock, and every bench run on its RTL at 0.834 ns |
+| `make path-classes` | late paths by unit and register word on one database (`CLASSES_DB`, `CLASSES_SDC`, `CLASSES_SPEF`) |
+| `make signoff` | from a clean checkout: the layouts of 1.0 and the 1.1 ECO beside that of the speed grade, then each level's whole sign-off, one at a time, with its own checks alongside; the grade's run must be open on exactly its `tb/pending` rows |
+| `make release` | the layouts, then `signoff run --release` with the planted faults for 1.0 and 1.1, the speed grade's whole sign-off with its faults, and the own checks of all three, two sign-offs at a time |
 | `make prove-survivor-9`, `prove-survivor-9-eco` | the unbounded two-part proof that mutant 9 changes no output of `mv_cost` in the block, on 1.0 and on 1.1 (`LAMBDA_FORM=no-load` must fail); 15 to 45 minutes on one core |
 | `make prove-survivor-94` | the unbounded proof that mutant 94 changes no output of `interp_read` (`PROVE_FORM=use-only` must fail) |
 | `make prove-survivor-99` | the unbounded proof that mutant 99 of the 1.1 draw changes no packet of `ranker` and no output of the result queue (`RANK_FORM=scored` must fail) |
 | `make prove-mb-count-wrap` | the unbounded proof that `MB_COUNT` counts result packets modulo 2^32 (`COUNT_FORM=saturating` must fail) |
-| `make equivalence-final` | the final netlist against the RTL with the register words that sign-off leaves to random cycles brought out as ports |
+| `make equivalence-final`, `eco-equivalence-final`, `g1200-equivalence-final` | the final netlist against the RTL with the register words that sign-off leaves to random cycles brought out as ports, for 1.0, 1.1 and the speed grade |
 
 ## Hand-off views
 
@@ -218,8 +275,8 @@ every result's channel exactly.
 ## Documents
 
 - [doc/spec.rst](doc/spec.rst): the specification, with the arithmetic,
-  memories, sequencing, resets, clock gating and floorplan, and the 1.1
-  channel.
+  memories, sequencing, resets, clock gating and floorplan, the 1.1
+  channel and the speed grade 1200.
 - [doc/interface.rst](doc/interface.rst): ports, stream and result formats,
   registers, resets, test mode and what happens where requests meet.
 - [doc/units.rst](doc/units.rst): the signals between units.
@@ -227,5 +284,5 @@ every result's channel exactly.
   test or run that covers each.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, the
   hand-off views, power and drop.
-- [doc/release.rst](doc/release.rst): the release notes of 1.0 and 1.1.
+- [doc/release.rst](doc/release.rst): the release notes of 1.0, 1.1 and 1.2.
 - [runs/](runs/): the run table, run records and sign-off excerpts.
