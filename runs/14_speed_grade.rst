@@ -196,8 +196,10 @@ What was not run or stays open
 ------------------------------
 
 - The grade's coverage and mutants did not run (above).
-- The grade's ten planted faults ran in a separate ``--only faults`` run
-  and in the release run; the README names the verdicts.
+- The grade's ten planted faults ran first in ``signoff run
+  signoff/tavistock_1200.toml -j 3 --only faults`` on the same layout:
+  ``PASS faults 10 of 10 items passed, 3331 s``. They run again in the
+  grade's whole sign-off of the release run.
 - The clock tree is SLVT throughout. We kept it, since the total is 12.7%
   against 28%, and did not try an RVT tree.
 - DRC ran on the default draw of 74 of the 368 windows only.
