@@ -377,3 +377,19 @@ they ran or computed.
      - low
      - The plan gives the measured power and drop of the grade's layout.
      - sign-off ``power`` and ``ir`` on the grade
+
+The reviewers also raised these, with no failing case:
+
+- At 834 ps the register run samples requests at 76 of the 100 ``clk``
+  phases that row 29 asks for, since ``reg_clk`` at 10.03 ns no longer steps
+  through every phase of the faster clock. The run prints 97, because it
+  bins the phases with the period it was given.
+- The register handshake's synchronizers have 167 ps less to resolve in.
+  The kit gives no metastability data, so no MTBF was computed for either
+  grade.
+- The 41.7 ps window binds only the registers on port paths, so it does not
+  rule out useful skew inside the block. None was needed.
+- The macro-enable and BIST runs of the own checks run the bench at 1 ns.
+  Both count cycles on a netlist without delays, so the period does not
+  change what they judge.
+- Scan capture at speed is timed in neither grade, as for 1.0.
