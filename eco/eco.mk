@@ -152,3 +152,11 @@ eco-equivalence-final: eco-gds
 	$(MAKE) --no-print-directory equivalence-final EQUIV_FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
 	    EQUIV_FINAL_DESIGN=$(PROJECT_DIR)/eco/design.json EQUIV_FINAL_HINTS=$(ECO_SYNTH)/hints \
 	    FINAL_EQUIV_DIR=$(ECO_BUILD)/equivalence_final
+
+# The flow's DRC deck on the one touched window that sign-off's sampled drc
+# never drew, against its neighbours that passing runs checked
+.PHONY: check-eco-undrawn-window
+check-eco-undrawn-window: eco-gds
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/drc_window.py --gds $(ECO_FINAL)/$(TOP).gds \
+	    --deck $(PLATFORM_DIR)/drc/asap7.lydrc --die 226.638 151.74 --window 0,12 --reference 0,11 0,10 \
+	    --out $(ECO_BUILD)/drc_window

@@ -255,3 +255,95 @@ rerouted nets, no routing or antenna violation, internal hold +14.61 ps,
 setup unchanged at +42.98 ps. It was not made part of the ECO stage, which
 would move 1.1's layout and its sign-off and DRC windows, so 1.1 keeps its
 +13.6 ps and the integration notes give that figure.
+
+
+DRC windows on the west edge
+----------------------------
+
+The first sampled DRC runs left four touched windows on the west edge
+unchecked: (0,10), (0,11), (0,12) and (1,10). On 24 December 2026 we drew
+further seeds on the same ECO layout (DEF sha256 ``51c083c39f51bea4...``,
+unchanged before and after) with two runs of 2 cores at a time. Each seed
+cuts all 74 of its windows within about two minutes of its start, so we read
+the cut windows (``scripts/drc_windows.py``) and stopped every seed that drew
+none of the windows still missing. Those seeds count for nothing. A seed that
+drew a missing window was kept to its end::
+
+    signoff run signoff/tavistock_eco1.toml --only drc --seed N -j 2 \
+        --out /var/cache/tavistock/drc_eco/seedN
+
+The default draw was run the same way without ``--seed``. Seeds 1 to 8 were
+not run again. The map's other touched windows come from seeds 14, 15 and 16
+instead. They had been cut and stopped while we were drawing, and were then
+run in full. A rerun draws the same windows as the first cut of its seed. Every run below passed its deck with no violations.
+
+============  ===========================  ==================  =========
+Run           Missing windows it checked   Started (UTC)       Wall time
+============  ===========================  ==================  =========
+default       none                         02:17               25:48
+seed 24       (1,10)                       02:45               25:35
+seed 25       (0,10)                       02:50               26:52
+seed 28       (0,11)                       03:18               29:29
+seed 16       none (map only)              03:18               29:32
+seed 14       none (map only)              03:47               32:01
+seed 15       none (map only)              04:21               27:50
+============  ===========================  ==================  =========
+
+We stopped 112 seeds after their windows were cut: 9 to 13, 17 to 23, 26,
+27, 29 to 92 and 151 to 184. Seeds 27, 30 and 71 drew (0,10), seed 151 drew
+(0,11), and seeds 53, 55, 61, 87, 89, 91 and 156 drew (1,10). Each of them
+was stopped only after a passing run had checked that window. We closed the
+draw at 06:03 because a run takes up to 32 minutes, which left no room for
+another seed to finish by 06:30. The seven kept runs give this map::
+
+    $PYTHON_EXE scripts/eco_windows.py --start build/flow/final/tavistock.def \
+        --final build/eco/final/tavistock.def DEFAULT SEED24 SEED25 SEED28 SEED16 SEED14 SEED15
+    eco windows: 105 changed cells and 173 changed nets touch 34 of 368 windows; the DRC runs checked 220, 33 of them touched
+    ..#.##....#.#..#.......
+    #.#..#...##...##.......
+    .....#....#.###.##.....
+    !..###...#########.....
+    E.##.###.########......
+    EEEE########.######.##.
+    EEEEEEE####....###...##
+    EEEEEEE####E######..##.
+    EEEE##E############.#..
+    #EEE######.##########..
+    #EEE#################..
+    #.EE##.#.#########.##..
+    #....#....#.#########..
+    ###...#..#...###.####..
+    #.##.#..##....##.###...
+    ..#..#...##...#........
+    FAIL: 1 touched windows were not checked: (0,12)
+
+The seven runs cover 33 of the 34 touched windows. Window (0,12) (x 0 to
+9.9 um, y 113.8 to 123.3 um) is still not checked. It holds part of the new
+port buffers of ``desc_data[127:122]`` and their nets. No draw on this machine
+has reached it, and that is 119 draws in all (the default and seeds 9 to 92
+and 151 to 184). Seeds 1 to 5 did not reach it either. The draw is not uniform
+over the die. Across those 119 draws most core windows came up ten times or
+more, while 29 of the 368 windows never came up. Further seeds are therefore
+unlikely to reach (0,12).
+
+As a stand-in for that one window, ``make check-eco-undrawn-window``
+(``scripts/drc_window.py``) clips the ECO's GDS to window (0,12) and to its
+neighbours (0,11) and (0,10), which seeds 28 and 25 checked, each with 1 um
+around it and flattened, runs the flow's KLayout deck on each clip and
+compares the rules that have markers wholly inside each window less 0.5 um
+at its edge. A rule in (0,12) that neither neighbour shows fails it::
+
+    window (0,12): V2.M3.AUX.2 62, V4.M5.AUX.2 124, V5.M6.AUX.2 17, V6.M7.AUX.2 168, V7.M8.AUX.2 854
+    window (0,11): V2.M3.AUX.2 62, V4.M5.AUX.2 124, V5.M6.AUX.2 10, V6.M7.AUX.2 84, V7.M8.AUX.2 700
+    window (0,10): V2.M3.AUX.2 62, V4.M5.AUX.2 124, V5.M6.AUX.2 10, V6.M7.AUX.2 84, V7.M8.AUX.2 735
+    PASS: window (0,12) shows only rules that the reference windows show
+
+The only markers inside are via enclosures on the supply straps, which the
+neighbours show too and sign-off passed there. A copy of the GDS with a
+10 x 10 nm M3 square planted at (5, 118) failed it::
+
+    FAIL: window (0,12) has markers of rules that no reference window shows: M3.A.1, M3.W.1
+
+This is our own check, not sign-off's drc; it judges by rule against the
+neighbours, not against sign-off's list of the rules that stock blocks
+break, so window (0,12) stays open for sign-off.

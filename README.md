@@ -78,7 +78,7 @@ database. The ECO is judged by `signoff/tavistock_eco1.toml`.
 | scan | chains within 5%, a shift through every chain | 16 chains of 822 to 829 flops, shifted | `make eco-own-checks` |
 | memory BIST | passes on the final netlist | passes, and fails on a stuck bit | `make eco-own-checks` |
 | SRAM enables | only when accessed | at most the model's accesses for every macro | `make eco-own-checks` |
-| LVS, DRC | clean; every window with a new cell or rerouted net checked | LVS passes; DRC passes on the default draw and seeds 1 to 5, which cover 30 of the 34 windows that the ECO touched; 4 on the west edge are not checked (open) | sign-off `lvs`, `drc`, `scripts/eco_windows.py` |
+| LVS, DRC | clean; every window with a new cell or rerouted net checked | LVS passes; DRC passes on every draw run, which cover 33 of the 34 windows that the ECO touched; window (0,12) is never drawn by the sampled check (open), and the flow's deck finds there only the rules of its checked neighbours | sign-off `lvs`, `drc`, `scripts/eco_windows.py`, `make check-eco-undrawn-window` |
 
 ### Release 1.2 (speed grade 1200)
 
@@ -169,11 +169,17 @@ What is estimated or left open:
 - Power comes from zero-delay activity at the typical corner, so glitch
   power is left out.
 - DRC is sampled. On 1.0 the draws cover 189 of the die's 368 windows
-  (runs/10_closure_checks.rst). On 1.1 the default draw and seeds 1 to 5
-  cover 205 windows, among them 30 of the 34 that the ECO touched
-  (runs/13_release_1_1.rst). The other four (open), on the west edge at y 95
-  to 123 um, hold the six new port buffers and the start of their nets and
-  were not checked.
+  (runs/10_closure_checks.rst). On 1.1 the default draw and seeds 14, 15,
+  16, 24, 25 and 28, each run in full and passed, cover 220 windows, among
+  them 33 of the 34 that the ECO touched (runs/14_speed_grade.rst).
+  Window (0,12) on the west edge (y 113.8 to 123.3 um), which holds part of
+  the new port buffers, is open: in 119 draws (the default and seeds 9 to
+  92 and 151 to 184) the sampled check never drew it, nor 28 other windows
+  of the die. Our own stand-in, `make check-eco-undrawn-window`, runs the
+  flow's deck on that window and its two checked neighbours and finds only
+  the neighbours' rules (via enclosures on the supply straps); it fails on
+  a planted M3 fault. On the speed grade only the default draw of 74
+  windows was run.
 - Sign-off's `rtl` check leaves 165 compare points of 1.0 and 163 of 1.1
   (compensation products, `u_direct.fwd_x` and `fwd_y`, a mode cost) to
   20,000 random cycles. `make equivalence-final` brings those register
