@@ -14,9 +14,13 @@ its clock arrives about 100 ps earlier than 1.0's, so a chip balances its
 clock tree again when it changes grade (the integration notes give the
 figures).
 
-Its whole sign-off gave ``SIGNOFF OPEN tavistock_1200: 25 passed; open:
-bench, coverage, mutants, gatesim``, and its own checks passed 7 of 7
-(runs/14_speed_grade.rst). Setup at SS is +16.6 ps and hold at FF +14.4 ps
+``make release`` on a clean checkout of that commit rebuilt 1.0, the 1.1
+ECO and the speed grade (runs/15_release_1_2.rst). The grade's whole
+sign-off gave ``SIGNOFF OPEN tavistock_1200: 27 passed; open: bench,
+coverage, mutants, gatesim``, open on exactly its pending rows, with its ten
+planted faults caught, and its own checks passed 7 of 7. The same run gave
+``SIGNOFF PASS`` with the release bars for 1.0 (30 checks, ten faults) and
+1.1 (31 checks, nine faults), which settles 1.1's faults. Setup at SS is +16.6 ps and hold at FF +14.4 ps
 in both modes, the SLVT share is 12.7%, sign-off's power is 143.6 mW with
 1.89% of static drop on VDD, and idle and quarter load take 2.6% and 25.5%
 of full load. The grade is not signed off, because the locked bench draws
@@ -117,9 +121,12 @@ and routing to the block stay as they are. The netlist, SPEF, Liberty
 models and GDS are new, and the six channel inputs now have timing arcs in
 the models.
 
-Open items of 1.1: the internal hold at FF is 0.2 ps under the margin that
-1.0 handed over, and 163 compare points of sign-off's ``rtl`` check rest on
-random cycles. The README's Status lists these and the estimates that both
+Open items of 1.1: the internal hold at FF is 0.16 ps under the margin that
+1.0 handed over, which the ECO's new wires cause by coupling to released
+clock nets (1.1 hands over +13.6 ps), and one window that the ECO touched,
+(0,12), is never drawn by the sampled DRC. The 163 compare points that the
+``rtl`` check leaves to random cycles are now proved by the final
+equivalence. The README's Status lists these and the estimates that the
 releases share.
 
 Release 1.0

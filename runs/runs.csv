@@ -12,3 +12,4 @@ run,date,commit or tree state,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,D
 12_eco_channel,2026-12-23,306ce14 to b98cff5,signoff,0.047,0.000,0.013,0,0,10541,"channel ECO on the 1.0 routed database: value-matched nets failed equivalence, so cones are copied whole; hold round timed on extracted wires; 105 cells added, 12 removed, 0 moved, 185 nets rerouted; ECO sign-off SIGNOFF PASS 29 checks, figures recorded"
 13_release_1_1,2026-12-23,b98cff5 (clean checkout),release,0.047,0.000,0.013,0,0,10541,"make release: 1.0 rebuilt byte-identical and signed off again, ECO sign-off SIGNOFF PASS 30 checks with the lock, own checks 7 of 7 on both; DRC windows of the ECO: 30 of 34 checked (seeds 1 to 5); release bars of 1.0 stopped at the faults, of the ECO (at fead8be) passed up to the faults, which were stopped for time"
 14_speed_grade,2026-12-24,c47b318 to 148bff4,signoff,0.017,0.000,0.014,0,0,10559,"speed grade 1200: 1.1 read at 833.3 ps missed by 123.7 ps; SLVT in synthesis and repair, port buffers kept, 1.0's pins and the result queue held by its pins; SIGNOFF OPEN on the five bench rows of the locked bench's 834 ps clock; own checks 7 of 7"
+15_release_1_2,2026-12-24,148bff4 (clean checkout),release,0.017,0.000,0.014,0,0,10559,"make release: 1.0 SIGNOFF PASS 30 and 1.1 SIGNOFF PASS 31 with the release bars and their faults (10 and 9 caught); speed grade SIGNOFF OPEN on exactly its five bench rows, faults 10 of 10; own checks 7 of 7 on all three; DEFs byte-identical; 9,084 s"

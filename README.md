@@ -85,10 +85,10 @@ database. The ECO is judged by `signoff/tavistock_eco1.toml`.
 The speed grade is judged by `signoff/tavistock_1200.toml` against the
 locked limits of that name, which keep every target and move only the clock:
 `clk` at 833.3 ps, the crossings' bound at one core period and the macro power
-for the drop scaled to the clock rate. Every figure comes from the grade's
-whole sign-off and own checks on the main tree at commit 148bff4 (DEF
-sha256 ad6c40791b463175, runs/14_speed_grade.rst), which are the layout and
-runs that `make release` repeats on a clean checkout of that commit.
+for the drop scaled to the clock rate. Every figure comes from `make release`
+on a clean checkout of commit 148bff4 (DEF sha256 ad6c40791b463175,
+runs/15_release_1_2.rst), and equals that of the grade's whole sign-off on
+the main tree (runs/14_speed_grade.rst).
 
 | target | limit | measured on the speed grade's layout | by |
 | --- | --- | --- | --- |
@@ -130,10 +130,10 @@ faults and were stopped there for time; 1.0's ten faults were last run at
 efd60c6. The ECO's release bars were run on the same build after commit
 fead8be, which changes only the recipe of one planted fault (the first
 version patched the ECO's source copy, which the fault's own synthesis made
-again, so the check passed on the damaged copy): every item up to the planted faults passed, and the nine faults had not ended when the run was stopped for time, so they are open.
+again, so the check passed on the damaged copy): every item up to the planted faults passed, and the nine faults had not ended when the run was stopped for time. The release run of commit 148bff4 below caught all nine, and 1.0's ten again.
 
 Release 1.2, the speed grade, is the layout of commit 148bff4. Its whole
-sign-off gives `SIGNOFF OPEN tavistock_1200: 25 passed; open: bench,
+sign-off gives `SIGNOFF OPEN tavistock_1200: 27 passed; open: bench,
 coverage, mutants, gatesim`, with setup, hold, ports, drop, DRC, LVS,
 frozen pins and outline and every other check passed, and its own checks
 pass 7 of 7. It is not signed off. The five open rows stand in `tb/pending`
@@ -146,9 +146,17 @@ they could not run. The same RTL passes all twelve runs at 0.834 ns
 (`make check-g1200-bench`), a period that the bench draws exactly, and
 `scripts/open_items.py` holds the sign-off to exactly those five rows. The
 grade's planted faults run in its whole sign-off, since the release bars
-allow no open item. `make release` on a clean checkout of commit 148bff4
-was started to repeat all three levels; its record follows in runs/ when
-it ends.
+allow no open item, and all ten were caught.
+
+`make release` on a clean checkout of commit 148bff4 (empty build and
+HOME, lock compared) ended with exit 0 after 151 minutes
+(runs/15_release_1_2.rst): 1.0 gave `SIGNOFF PASS tavistock: 30 passed`
+with the release bars and its ten faults, 1.1 gave `SIGNOFF PASS
+tavistock_eco1: 31 passed` with the release bars and its nine faults, the
+speed grade `SIGNOFF OPEN` on exactly its five rows with its ten faults,
+and the own checks passed 7 of 7 on each. All three DEFs came out
+byte-identical to the main tree's. This run settles the planted faults of
+1.1, which no earlier run had finished.
 
 Closed for both releases: every check of the whole sign-off and the release
 bars with their planted faults, the own checks, the macro enables with each
@@ -227,6 +235,7 @@ The layout is repeatable at a fixed `NUM_CORES` (6 by default).
 | `make own-checks` | power shares, gated flops, SLVT share, four-state reset, scan chains with their balance and shift, BIST and macro enables on the final netlist |
 | `make eco-src` | the 1.1 sources: `eco/*.patch` applied to a copy of the RTL, bench and model in `build/eco/src`, with the cases that the patched model writes |
 | `make eco-gds`, `eco-views`, `eco-own-checks` | the 1.1 ECO on 1.0's routed database (patched synthesis, `eco/patch.py`, `eco/layout.tcl`, `eco/repair.tcl`, the flow's final steps), its views and its own checks |
+| `make check-eco-undrawn-window` | the flow's DRC deck on the one ECO window that the sampled check never draws, against its checked neighbours |
 | `make check-eco-function` | the 1.1 bench on the patched RTL (`--only lock,design,bench` of the ECO configuration) |
 | `make g1200-synth`, `g1200-place`, ..., `g1200-gds`, `g1200-views` | the speed grade's flow stage by stage and its views, in `build/g1200` |
 | `make g1200-own-checks`, `check-g1200-bench` | the own checks on the speed grade's layout at its clock, and every bench run on its RTL at 0.834 ns |
