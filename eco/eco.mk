@@ -87,11 +87,25 @@ $(ECO_RESULTS)/2_eco_routed.odb: $(STAMP_DIR)/eco_layout.sha
 # second round: hold on the paths that the first one made
 $(eval $(call stamp_rule,eco_repair,$(ECO_RESULTS)/2_eco_routed.odb $(FLOW_CONFIG) $(ECO_ROOT)/repair.tcl,eco repair))
 
-$(ECO_RESULTS)/6_1_fill.odb: $(STAMP_DIR)/eco_repair.sha
+$(ECO_RESULTS)/3_eco_repair.odb: $(STAMP_DIR)/eco_repair.sha
 	rm -f $@ $(ECO_RESULTS)/6_*
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/repair.tcl RUN_LOG_NAME_STEM=2_eco_repair > /dev/null
 	@test -f $@ || { tail -30 $(ECO_LOGS)/2_eco_repair.log; echo "eco: the repair round stopped"; exit 1; }
 	@if grep -E '$(PNR_UNMATCHED)|$(PNR_DROPPED)' $(ECO_LOGS)/2_eco_repair.log; then \
+	    echo "eco: a constraint names nothing"; rm -f $@; exit 1; fi
+
+# third round: hold that the ECO's wiring took from released paths. The floor
+# is release 1.0's worst internal hold at the fast corner, as its views hand
+# it over (13.751 ps); the round fails unless every register input meets it.
+ECO_HOLD_FLOOR_PS := 13.75
+$(eval $(call stamp_rule,eco_floor,$(ECO_RESULTS)/3_eco_repair.odb $(FLOW_CONFIG) $(ECO_ROOT)/floor.tcl,eco floor $(ECO_HOLD_FLOOR_PS)))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMP_DIR)/eco_floor.sha
+	rm -f $@ $(ECO_RESULTS)/6_*
+	env ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) $(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/floor.tcl \
+	    RUN_LOG_NAME_STEM=3_eco_floor > /dev/null
+	@test -f $@ || { tail -30 $(ECO_LOGS)/3_eco_floor.log; echo "eco: the floor round stopped"; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)|$(PNR_DROPPED)' $(ECO_LOGS)/3_eco_floor.log; then \
 	    echo "eco: a constraint names nothing"; rm -f $@; exit 1; fi
 	cp $(FUNC_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 

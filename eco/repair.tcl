@@ -123,4 +123,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/3_eco_repair.odb
