@@ -255,8 +255,16 @@ release-g1200:
 release-eco: release-base
 	signoff run $(ECO_CONFIG) -j $(RELEASE_CORES) --release --out $(SIGNOFF_OUT)/eco1_release
 
+# The released layouts: 1.0, the 1.1 ECO and the speed grade must each
+# rebuild to the DEF that its release names (releases.sha256)
+RELEASE_SHAS ?= $(PROJECT_DIR)/releases.sha256
+.PHONY: check-release-shas
+check-release-shas:
+	cd $(PROJECT_DIR) && sha256sum --strict -c $(RELEASE_SHAS)
+
 release: layouts
 	$(MAKE) --no-print-directory -j 3 release-eco release-g1200 checks-g1200
+	$(MAKE) --no-print-directory check-release-shas
 
 # Late paths by unit and register word on one database at the slow corner:
 #   make path-classes CLASSES_DB=... CLASSES_SDC=... [CLASSES_SPEF=...] [CLASSES_CLOCKED=1] CLASSES_OUT=...
