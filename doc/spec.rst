@@ -486,12 +486,12 @@ against about 32 at 1.0 GHz. The speed grade is 1.1's function laid out
 anew with ``clk`` at 833.3 ps. Its ports, outline, pins and pin order are
 1.0's, so either grade drops into the same chip floorplan. The port budgets
 stay 450, 400 and 500 ps, because the logic and wires outside the block do
-not get faster with our clock, so every port path has 167 ps less inside
+not get faster with the block's clock, so every port path has 167 ps less inside
 the block than at 1.0 GHz. The register port and scan shift stay at
 100 MHz, and the macro power counted for the drop scales with the clock
 rate to 6.0, 8.4 and 3.6 mW.
 
-We read 1.1's routed layout at 833.3 ps before the first layout of the
+1.1's routed layout was read at 833.3 ps before the first layout of the
 grade: the ECO database with its extracted parasitics, the grade's
 constraints and the slow corner (``make path-classes``). It misses by
 123.7 ps, with 1,456 late endpoints and a TNS of 81.9 ns. No class stands

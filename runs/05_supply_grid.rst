@@ -18,7 +18,7 @@ apart.
 Study
 -----
 
-We reran sign-off's own drop analysis on that layout with the grid rebuilt
+Sign-off's own drop analysis was run again on that layout with the grid rebuilt
 from variants of ``flow/pdn.tcl`` (VDD, same cell powers):
 
 .. list-table::

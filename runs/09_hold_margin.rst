@@ -7,7 +7,7 @@ than the block alone, which would leave 2 to 4 ps at the top. The flow had
 repaired hold to 10 ps (``HOLD_SLACK_MARGIN``), and sign-off's extraction
 read about 2 ps less than the flow's.
 
-We raised the margin to 18 ps and ran the flow again from the floorplan in a
+The margin was raised to 18 ps and the flow run again from the floorplan in a
 separate worktree (6 threads). The clock tree and placement were the same,
 since the margin only acts in the repair after the tree. ``--only
 slack,clocks,routing`` on that layout passed, so the margin went into

@@ -1,8 +1,8 @@
 Checks added at RTL freeze
 ==========================
 
-After the freeze at commit 78e3e7e we added the tests and checks that the
-signed-off design still lacked, and ran each on the design as it stood. No
+After the freeze at commit 78e3e7e the tests and checks that the
+signed-off design still lacked were added, and each was run on the design as it stood. No
 RTL changed. This record gives what each showed.
 
 Bench cases
@@ -79,8 +79,8 @@ both pipes) and synthesized, the check fails on all four odd window banks::
     FAIL: u_fwin_p0_odd enabled in 11168 cycles at full load, the model accesses it 10015 times
     FAIL: u_bwin_p1_odd read-enabled in 6194 cycles at full load, the model reads it 5054 times
 
-For survivor 94 we inverted the use of ``pass_ce_a_even`` in a copy of
-the RTL, in both pipes and then in the forward pipe alone. Both copies fail
+For survivor 94 two copies of the RTL invert the use of ``pass_ce_a_even``,
+one in both pipes and one in the forward pipe alone. Both copies fail
 the workload run on packet data, so sign-off's mutant is another change of
 that register (the check names the register, not the expression), and
 check-enables has not been run against the mutant itself. The anchor bound is loose, since every anchor
@@ -119,7 +119,7 @@ DRC windows
 
 The deck runs on 74 of the die's 368 windows, drawn by the seed. On the
 release layout (DEF sha256 695659a920cb7e5e, the same in the worktree, the
-main tree and the clean checkout) we ran ``--only drc`` with seeds 1 to 4,
+main tree and the clean checkout) ``--only drc`` ran with seeds 1 to 4,
 each with its own ``--out``, on 3 cores each. Each passed with 0 violations
 in 846 to 902 s. With the default draw of the whole run they cover 189 of
 the 368 windows (``scripts/drc_windows.py``)::

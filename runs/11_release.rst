@@ -15,12 +15,12 @@ Runs on the way
 - The same target on a clean checkout of commit 2d9d8cc was cut off by a
   machine stop while it ran the faults. Every check before them had
   passed.
-- On commit 92d5de6 we stopped the run ourselves to add the proof on
+- On commit 92d5de6 the run was stopped on purpose to add the proof on
   mutant 94 (commit ebd13c8).
 - On commit ebd13c8 the run was cut off by another machine stop during
   the faults.
 - A fourth run on ebd13c8, on a new machine, had passed the whole
-  sign-off up to ``routing`` when we stopped it to add two checks for
+  sign-off up to ``routing`` when it was stopped to add two checks for
   items that were still open: the unbounded proof of ``MB_COUNT``'s wrap
   (commit 0353deb) and the 5% balance of the final netlist's scan chains
   in ``check-scan``, with a tenth planted fault (commit efd60c6). Neither

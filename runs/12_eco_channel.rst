@@ -108,7 +108,7 @@ tavistock_eco1: 29 passed``, with the frozen items and goals met:
 The worst hold of 1.1 is a port path, ``bwin_data[125]`` in shift mode, at
 +13.1 ps against +14.5 ps in 1.0. Its cells and wires are those of 1.0.
 The port budgets count from the mean clock arrival at the port registers,
-and the six new port flops join that mean, which we take to be the cause;
+and the six new port flops join that mean, which is taken to be the cause;
 it was not traced further. The worst path inside the block,
 ``u_pred_buf.words[14][117]`` to ``words[8][117]``, is +14.1 ps at FF in
 both releases.

@@ -36,7 +36,7 @@ lines)::
     (every item up to goals passed; stopped during the faults)
 
 The lock passed in every run (2 of 2 files for 1.0, 1 of 1 for the ECO,
-whose configuration includes the same limits file). We stopped the run
+whose configuration includes the same limits file). The run was stopped
 during 1.0's planted faults. While it ran, the trial of the ECO's faults on
 the main tree showed that the ECO's read-enable fault never took effect:
 its recipe patched the ECO's source copy, and the fault's synthesis made
@@ -82,9 +82,9 @@ DRC windows
 The DRC deck runs on 74 of the die's 368 windows of 10 um, drawn by the
 seed. The ECO's new cells and rerouted nets touch 34 windows
 (``scripts/eco_windows.py``, from the released and the ECO DEF). Besides the
-default draw of the whole sign-off, we ran ``signoff run
+default draw of the whole sign-off, ``signoff run
 signoff/tavistock_eco1.toml --only drc --seed N`` on the same ECO layout
-(the main tree's, with the same DEF) for seeds 1 to 5. We also started seeds 6 to 8 and stopped each once its
+(the main tree's, with the same DEF) ran for seeds 1 to 5. Seeds 6 to 8 were also started, and each was stopped once its
 first windows were cut, because they added none of the touched windows, so
 those three count for nothing::
 
@@ -114,5 +114,5 @@ checked, ``!`` one that was not, and ``#`` another window checked. The
 seeds cover 30 of the 34 touched windows (205 of the die's 368 in all).
 The four left are on the west edge, at y 95 to 123 um, where the six new
 port buffers of ``desc_data[127:122]`` and the first part of their nets
-lie. No draw of the six reached them, and we stopped drawing there for
+lie. No draw of the six reached them, and the drawing was stopped there for
 time: they are not checked, and the README lists them as open.

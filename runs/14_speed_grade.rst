@@ -200,8 +200,8 @@ What was not run or stays open
   signoff/tavistock_1200.toml -j 3 --only faults`` on the same layout:
   ``PASS faults 10 of 10 items passed, 3331 s``. They run again in the
   grade's whole sign-off of the release run.
-- The clock tree is SLVT throughout. We kept it, since the total is 12.7%
-  against 28%, and did not try an RVT tree.
+- The clock tree is SLVT throughout. It was kept, since the total is 12.7%
+  against 28%, and no RVT tree was tried.
 - DRC ran on the default draw of 74 of the 368 windows only.
 
 Left from 1.1
@@ -261,12 +261,12 @@ DRC windows on the west edge
 ----------------------------
 
 The first sampled DRC runs left four touched windows on the west edge
-unchecked: (0,10), (0,11), (0,12) and (1,10). On 24 December 2026 we drew
-further seeds on the same ECO layout (DEF sha256 ``51c083c39f51bea4...``,
+unchecked: (0,10), (0,11), (0,12) and (1,10). On 24 December 2026 further
+seeds were drawn on the same ECO layout (DEF sha256 ``51c083c39f51bea4...``,
 unchanged before and after) with two runs of 2 cores at a time. Each seed
-cuts all 74 of its windows within about two minutes of its start, so we read
-the cut windows (``scripts/drc_windows.py``) and stopped every seed that drew
-none of the windows still missing. Those seeds count for nothing. A seed that
+cuts all 74 of its windows within about two minutes of its start, so the cut windows were read
+(``scripts/drc_windows.py``) and every seed that drew none of the windows
+still missing was stopped. Those seeds count for nothing. A seed that
 drew a missing window was kept to its end::
 
     signoff run signoff/tavistock_eco1.toml --only drc --seed N -j 2 \
@@ -274,7 +274,7 @@ drew a missing window was kept to its end::
 
 The default draw was run the same way without ``--seed``. Seeds 1 to 8 were
 not run again. The map's other touched windows come from seeds 14, 15 and 16
-instead. They had been cut and stopped while we were drawing, and were then
+instead. They had been cut and stopped during the drawing, and were then
 run in full. A rerun draws the same windows as the first cut of its seed. Every run below passed its deck with no violations.
 
 ============  ===========================  ==================  =========
@@ -289,11 +289,11 @@ seed 14       none (map only)              03:47               32:01
 seed 15       none (map only)              04:21               27:50
 ============  ===========================  ==================  =========
 
-We stopped 112 seeds after their windows were cut: 9 to 13, 17 to 23, 26,
+112 seeds were stopped after their windows were cut: 9 to 13, 17 to 23, 26,
 27, 29 to 92 and 151 to 184. Seeds 27, 30 and 71 drew (0,10), seed 151 drew
 (0,11), and seeds 53, 55, 61, 87, 89, 91 and 156 drew (1,10). Each of them
-was stopped only after a passing run had checked that window. We closed the
-draw at 06:03 because a run takes up to 32 minutes, which left no room for
+was stopped only after a passing run had checked that window. The draw was
+closed at 06:03 because a run takes up to 32 minutes, which left no room for
 another seed to finish by 06:30. The seven kept runs give this map::
 
     $PYTHON_EXE scripts/eco_windows.py --start build/flow/final/tavistock.def \
@@ -344,6 +344,6 @@ neighbours show too and sign-off passed there. A copy of the GDS with a
 
     FAIL: window (0,12) has markers of rules that no reference window shows: M3.A.1, M3.W.1
 
-This is our own check, not sign-off's drc; it judges by rule against the
+This is the project's own check, not sign-off's drc; it judges by rule against the
 neighbours, not against sign-off's list of the rules that stock blocks
 break, so window (0,12) stays open for sign-off.

@@ -183,7 +183,7 @@ What is estimated or left open:
   Window (0,12) on the west edge (y 113.8 to 123.3 um), which holds part of
   the new port buffers, is open: in 119 draws (the default and seeds 9 to
   92 and 151 to 184) the sampled check never drew it, nor 28 other windows
-  of the die. Our own stand-in, `make check-eco-undrawn-window`, runs the
+  of the die. The project's own stand-in, `make check-eco-undrawn-window`, runs the
   flow's deck on that window and its two checked neighbours and finds only
   the neighbours' rules (via enclosures on the supply straps); it fails on
   a planted M3 fault. On the speed grade only the default draw of 74
