@@ -17,18 +17,24 @@ they are. The six inputs ``desc_data[127:122]`` now carry the channel and
 have timing arcs to ``clk`` in the models, with the budget of the other
 descriptor bits, and ``res_data`` bits [51:46] carry it back in beat 3.
 The grid, the feed points and the drop are those of 1.0 within rounding.
-On the 1.1 views the worst internal hold at FF is +13.6 ps, against +13.8
-ps for 1.0. Timing the two layouts side by side shows why: the capture
-clock of that scan hop arrives 0.21 ps later and the launch clock 0.05 ps
-later, because the ECO's new wires couple to clock nets that it did not
-reroute (``clknet_0__014014_`` gains 0.16 fF, 0.11 fF of it to one new
-net). With 1.0's parasitics the 1.1 database times exactly as 1.0. 1.1's
-own internal hold margin is therefore +13.6 ps at FF, and the top should
-take that figure for 1.1. The worst port hold (+13.1 ps, shift mode) moved
+The ECO's new wires, and released wires that the router moved beside them,
+couple to clock nets that the ECO did not change (``clknet_0__014014_``
+gains 0.16 fF, 0.11 fF of it to one new net), so the capture clock of one
+scan hop (``u_mv_cost.half_cost[0][6]`` to ``u_res_out.entry[1][221]``)
+arrives 0.21 ps later and its launch clock 0.05 ps later than on 1.0, and
+its hold fell to +13.6 ps against the +13.8 ps that 1.0 handed over. The
+ECO's third round (``eco/floor.tcl``) puts a delay buffer before every
+register input under 1.0's figure, which was that one input, so the 1.1
+views give +14.6 ps as the worst internal hold at FF in both modes
+(``runs/16_eco_hold_floor.rst``), and the top can take 1.0's allowance
+for 1.1. The worst port hold (+13.1 ps, shift mode) moved
 because the port budgets' reference pin is the register whose arrival lies
 nearest the mean, and the ECO's 0.06 ps shift of the mean picked another
 one; mode for mode, func mode went from +13.3 to +14.3 ps and shift mode
-from +14.5 to +13.1 ps. The figures below are those of 1.0; the 1.1 ones
+from +14.5 to +13.1 ps. The path's own data and clock arrivals moved by
+less than 0.1 ps, so the third round leaves ports alone, and 1.1's port
+hold margin at FF is +13.1 ps as sign-off reads it. The figures below are
+those of 1.0; the 1.1 ones
 are in ``build/eco/views/reports/figures.txt`` and the README.
 
 The speed grade 1200 (release 1.2) is 1.1's function laid out anew for
@@ -363,8 +369,8 @@ counting window opened from 20 ns to the end of the run.
 Clocks
 ------
 
-``clk`` and ``reg_clk`` are asynchronous to each other. We take the arrival at
-a register clock pin midway between its early and late arrival. The mean of
+``clk`` and ``reg_clk`` are asynchronous to each other. The arrival at
+a register clock pin is taken midway between its early and late arrival. The mean of
 these over the rising-edge registers is the insertion delay, which is the
 mean arrival that sign-off counts the port budgets from, and the skew is the
 spread between the earliest and the latest of them. The range in the table
