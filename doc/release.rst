@@ -29,6 +29,14 @@ its edges, which fails the bench, the gate-level register runs, coverage
 and mutants. The same RTL passes every bench run at 0.834 ns. These five
 rows stand in ``tb/pending``.
 
+``make release`` on a clean checkout of commit 426a8db, which adds the
+hold round to 1.1's ECO, rebuilt the speed grade byte-identical and gave
+the same verdicts and figures for it, the release bars of 1.0 and of 1.1's
+new layout with all their faults caught, and checked all three DEFs
+against ``releases.sha256`` (runs/17_release.rst). Its DRC has since run
+on seeds 1 to 3 besides the default draw, 179 of the die's 368 windows,
+all passing.
+
 .. list-table::
    :header-rows: 1
 
@@ -39,7 +47,7 @@ rows stand in ``tb/pending``.
      - 1.0 GHz
      - 1.2 GHz
    * - cells after layout
-     - 66,299
+     - 66,300
      - 66,819
    * - cell area
      - 10,541 um2
@@ -48,7 +56,7 @@ rows stand in ``tb/pending``.
      - +47.4 ps, +13.1 ps
      - +16.6 ps, +14.4 ps
    * - internal hold at FF (views report)
-     - +13.6 ps
+     - +14.6 ps
      - +16.1 ps
    * - SLVT share
      - 0%
@@ -69,8 +77,43 @@ Release 1.1
 Release 1.1 returns each descriptor's channel with its result: descriptor
 bits [127:122] (reserved in 1.0) are the channel, and result beat 3 bits
 [51:46] return it. Nothing else changes at the ports or registers. It is
-the layout of commit b98cff5, made as an ECO on the routed database of
-1.0 and not as a new layout. ``make release`` on a clean checkout of that
+made as an ECO on the routed database of 1.0 and not as a new layout. It
+is now the layout of commit 426a8db (DEF sha256 fb4313b49db84890); it was
+first the layout of commit b98cff5 (DEF sha256 51c083c39f51bea4).
+
+The layout of commit 426a8db adds a third round to the ECO stage
+(``eco/floor.tcl``). The ECO's wiring couples to released clock nets, which
+made one scan hop's capture clock arrive 0.21 ps later, so the internal
+hold that 1.1 handed over was +13.6 ps against 1.0's +13.8 ps. The round
+puts a delay buffer before every register input under 1.0's figure (one
+input) and reroutes only the two split nets (runs/16_eco_hold_floor.rst).
+Ports, pins, timing arcs and function are unchanged; the netlist, SPEF,
+GDS and timing models are new. ``make release`` on a clean checkout of
+commit 426a8db built it and signed it off (runs/17_release.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 of b98cff5
+     - 1.1 of 426a8db
+   * - DEF sha256
+     - 51c083c39f51bea4
+     - fb4313b49db84890
+   * - cells after layout; added by the ECO; nets rerouted
+     - 66,299; 105; 185
+     - 66,300; 106; 187
+   * - setup at SS, hold at FF (sign-off)
+     - +47.4 ps, +13.1 ps
+     - +47.4 ps, +13.1 ps
+   * - internal hold at FF (views report)
+     - +13.6 ps
+     - +14.6 ps
+   * - power, static drop on VDD
+     - 119.1 mW, 1.57%
+     - 119.1 mW, 1.57%
+
+The first layout of 1.1 is described below as it was released. ``make release`` on a clean checkout of that
 commit rebuilt 1.0 from synthesis to GDS, built the ECO on its routed
 database, and ran the sign-off, the own checks and the release bars on
 both (runs/13_release_1_1.rst).
@@ -121,10 +164,10 @@ and routing to the block stay as they are. The netlist, SPEF, Liberty
 models and GDS are new, and the six channel inputs now have timing arcs in
 the models.
 
-Open items of 1.1: the internal hold at FF is 0.16 ps under the margin that
-1.0 handed over, which the ECO's new wires cause by coupling to released
-clock nets (1.1 hands over +13.6 ps), and one window that the ECO touched,
-(0,12), is never drawn by the sampled DRC. The 163 compare points that the
+Open items of 1.1: one window that the ECO touched, (0,12), is never
+drawn by the sampled DRC. The internal hold at FF of the first layout,
+0.16 ps under the margin that 1.0 handed over, is fixed in the layout of
+commit 426a8db (+14.6 ps). The 163 compare points that the
 ``rtl`` check leaves to random cycles are now proved by the final
 equivalence. The README's Status lists these and the estimates that the
 releases share.

@@ -13,3 +13,5 @@ run,date,commit or tree state,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,D
 13_release_1_1,2026-12-23,b98cff5 (clean checkout),release,0.047,0.000,0.013,0,0,10541,"make release: 1.0 rebuilt byte-identical and signed off again, ECO sign-off SIGNOFF PASS 30 checks with the lock, own checks 7 of 7 on both; DRC windows of the ECO: 30 of 34 checked (seeds 1 to 5); release bars of 1.0 stopped at the faults, of the ECO (at fead8be) passed up to the faults, which were stopped for time"
 14_speed_grade,2026-12-24,c47b318 to 148bff4,signoff,0.017,0.000,0.014,0,0,10559,"speed grade 1200: 1.1 read at 833.3 ps missed by 123.7 ps; SLVT in synthesis and repair, port buffers kept, 1.0's pins and the result queue held by its pins; SIGNOFF OPEN on the five bench rows of the locked bench's 834 ps clock; own checks 7 of 7"
 15_release_1_2,2026-12-24,148bff4 (clean checkout),release,0.017,0.000,0.014,0,0,10559,"make release: 1.0 SIGNOFF PASS 30 and 1.1 SIGNOFF PASS 31 with the release bars and their faults (10 and 9 caught); speed grade SIGNOFF OPEN on exactly its five bench rows, faults 10 of 10; own checks 7 of 7 on all three; DEFs byte-identical; 9,084 s"
+16_eco_hold_floor,2026-12-24,e359892 (main tree),signoff,0.047,0.000,0.013,0,0,10541,"1.1 ECO: third round buffers the one register input under 1.0's handed-over 13.75 ps; internal hold handed over 13.6 to 14.6 ps; SIGNOFF PASS 30; DRC seed 16 checks the one changed window (3,7); DEF fb4313b49db84890"
+17_release,2026-12-24,426a8db (clean checkout),release,0.017,0.000,0.014,0,0,10559,"make release: 1.0 SIGNOFF PASS 30 and 1.1 (with the ECO's hold round) SIGNOFF PASS 31 with the release bars and their faults (10 and 9 caught); speed grade SIGNOFF OPEN on exactly its five bench rows, faults 10 of 10; own checks 7 of 7 on all three; check-release-shas passed on all three DEFs; 6,599 s; slack and area columns are the speed grade's"

@@ -23,8 +23,9 @@ forward window macros along the north edge, the backward ones along the
 south edge, the two anchor macros in the north-east corner and the source
 buffer on the south edge, with each standard cell coloured by its top-level
 unit and the pin groups on the west, north and east edges. It is the layout of 1.0. Release 1.1 keeps that
-floorplan and adds 105 cells, most of them on the west side near the
-descriptor pins and the sequencer, ranker and result queue flops.
+floorplan and adds 106 cells: 105 for the channel, most of them on the west
+side near the descriptor pins and the sequencer, ranker and result queue
+flops, and one hold buffer.
 
 ## Targets and results
 
@@ -58,18 +59,18 @@ efd60c6 (runs/11_release.rst), except where the row names another source.
 ### Release 1.1 (channel ECO)
 
 Every figure comes from `make release` on a clean checkout of commit
-b98cff5 (runs/13_release_1_1.rst, runs/signoff_report.txt,
-runs/own_checks.txt), which rebuilt 1.0 and then the ECO on its routed
-database. The ECO is judged by `signoff/tavistock_eco1.toml`.
+426a8db (runs/17_release.rst, runs/signoff_report.txt, runs/own_checks.txt),
+which rebuilt 1.0 and then the ECO on its routed database, except where the
+row names another source. The ECO is judged by `signoff/tavistock_eco1.toml`.
 
 | target | limit | measured on the ECO layout | by |
 | --- | --- | --- | --- |
 | channel | descriptor [127:122] returned in result beat 3 [51:46] | every result's channel checked in all twelve bench runs, on the RTL, the ECO netlist and the gates | bench, sign-off `gatesim` |
 | ports and registers otherwise unchanged | cycles, latency, throughput, reset and BIST as 1.0 | 114 cycles per MB, latency 146 cycles, the 1.0 cycle checks unchanged | bench, sign-off `goals` |
 | frozen | ports, pins, pin order, outline, placement and clock tree of 1.0 | kept; 18 added flops and 12 swept cells listed with their reason | sign-off `frozen` |
-| ECO size | at most twice the synthesis estimate (71 cells, 101 nets) | 105 cells added, 0 moved, 185 nets rerouted (bounds 142, 142, 202) | sign-off `goals` |
+| ECO size | at most twice the synthesis estimate (71 cells, 101 nets) | 106 cells added (one of them the hold round's buffer), 0 moved, 187 nets rerouted (bounds 142, 142, 202) | sign-off `goals` |
 | equivalence | the ECO netlist against the patched RTL's synthesis | proved, 13,183 registers | sign-off `equiv` |
-| clock | 1.0 GHz at SS with 5% OCV; hold at FF with 1.0's margin | setup +47.4 ps (SS), hold +13.1 ps (FF, a port path); +13.6 ps inside the block against the +13.8 ps that 1.0 handed over, so 0.2 ps short | sign-off `slack`, `make eco-views` |
+| clock | 1.0 GHz at SS with 5% OCV; hold at FF with 1.0's margin | setup +47.4 ps (SS), hold +13.1 ps (FF, a port path, whose budget's reference register moved; 1.0: +13.3 ps); +14.6 ps inside the block against the +13.8 ps that 1.0 handed over (+13.6 ps before the ECO's hold round, runs/16_eco_hold_floor.rst) | sign-off `slack`, `make eco-views` |
 | port budgets and skew at port registers | as 1.0 | met; clock skew 42.9 ps, port registers within 21.6 ps | sign-off `sdc`, `clocks` |
 | static IR drop | 2.4% at the measured load | VDD 1.57% (11.0 mV) at 119.1 mW | sign-off `ir` |
 | idle and quarter-load power | at most 15% and 40% of full load | 2.1% and 25.2%, from the patched bench's activity | `make eco-own-checks` |
@@ -78,7 +79,7 @@ database. The ECO is judged by `signoff/tavistock_eco1.toml`.
 | scan | chains within 5%, a shift through every chain | 16 chains of 822 to 829 flops, shifted | `make eco-own-checks` |
 | memory BIST | passes on the final netlist | passes, and fails on a stuck bit | `make eco-own-checks` |
 | SRAM enables | only when accessed | at most the model's accesses for every macro | `make eco-own-checks` |
-| LVS, DRC | clean; every window with a new cell or rerouted net checked | LVS passes; DRC passes on every draw run, which cover 33 of the 34 windows that the ECO touched; window (0,12) is never drawn by the sampled check (open), and the flow's deck finds there only the rules of its checked neighbours | sign-off `lvs`, `drc`, `scripts/eco_windows.py`, `make check-eco-undrawn-window` |
+| LVS, DRC | clean; every window with a new cell or rerouted net checked | LVS passes; DRC passes on every draw run, which cover 33 of the 34 windows that the ECO touched (the one window that the hold round changed by seed 16 on the new layout, the rest by draws of the layout before it, where those windows hold the same cells and wires); window (0,12) is never drawn by the sampled check (open), and the flow's deck finds there only the rules of its checked neighbours | sign-off `lvs`, `drc`, `scripts/eco_windows.py`, `make check-eco-undrawn-window` |
 
 ### Release 1.2 (speed grade 1200)
 
@@ -86,9 +87,10 @@ The speed grade is judged by `signoff/tavistock_1200.toml` against the
 locked limits of that name, which keep every target and move only the clock:
 `clk` at 833.3 ps, the crossings' bound at one core period and the macro power
 for the drop scaled to the clock rate. Every figure comes from `make release`
-on a clean checkout of commit 148bff4 (DEF sha256 ad6c40791b463175,
-runs/15_release_1_2.rst), and equals that of the grade's whole sign-off on
-the main tree (runs/14_speed_grade.rst).
+on a clean checkout of commit 426a8db (DEF sha256 ad6c40791b463175,
+runs/17_release.rst), and equals those of the release run of commit 148bff4
+(runs/15_release_1_2.rst) and of the grade's whole sign-off on the main
+tree (runs/14_speed_grade.rst).
 
 | target | limit | measured on the speed grade's layout | by |
 | --- | --- | --- | --- |
@@ -105,7 +107,7 @@ the main tree (runs/14_speed_grade.rst).
 | routing layers | signals on M1 to M7 | M2 to M7, 0 global route overflow, 0 router violations, 455,616 um of wire | sign-off `routing` |
 | scan | chains within 5%, a shift through every chain | 16 chains of 823 or 824 flops, shifted | `make g1200-own-checks` |
 | memory BIST, macro enables | as 1.0 | pass on the final netlist | `make g1200-own-checks` |
-| LVS, DRC | clean | pass (DRC on the default draw of 74 windows) | sign-off `lvs`, `drc` |
+| LVS, DRC | clean | pass (DRC on the default draw and seeds 1 to 3, 179 of 368 windows) | sign-off `lvs`, `drc` |
 | bench, gate-level runs, coverage, mutants | pass | open: the locked bench draws `clk` at 834 ps for 833.3 (see Status) | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 
 ## Status
@@ -118,22 +120,19 @@ file that its layout reads, except `flow/scan_swap.tcl`, which now takes
 back the exceptions that name the flops before the scan swap; the layout
 rebuilds byte-identical (DEF sha256 695659a920cb7e5e).
 
-Release 1.1 is the layout of commit b98cff5. `make release` on a clean
-checkout of it rebuilt 1.0, ran its sign-off, own checks and release bars,
-then built the ECO on 1.0's routed database and ran the same for it
-(runs/13_release_1_1.rst). Its whole sign-off of 1.0 gave `SIGNOFF PASS tavistock: 29 passed` with the lock
-compared, and the own checks 7 of 7; 1.0's DEF came out byte-identical. The
-ECO's whole sign-off gave `SIGNOFF PASS tavistock_eco1: 30 passed` with the
-lock, the frozen items and the goals, and its own checks 7 of 7 on the
-patched bench. The release bars of 1.0 passed every item up to the planted
-faults and were stopped there for time; 1.0's ten faults were last run at
-efd60c6. The ECO's release bars were run on the same build after commit
-fead8be, which changes only the recipe of one planted fault (the first
-version patched the ECO's source copy, which the fault's own synthesis made
-again, so the check passed on the damaged copy): every item up to the planted faults passed, and the nine faults had not ended when the run was stopped for time. The release run of commit 148bff4 below caught all nine, and 1.0's ten again.
+Release 1.1 was first the layout of commit b98cff5 (DEF sha256
+51c083c39f51bea4, runs/13_release_1_1.rst), whose ECO handed over +13.6 ps
+of internal hold at FF against 1.0's +13.8 ps. The cause was traced on both
+layouts: the ECO's wiring adds coupling to released clock nets, so one scan
+hop's capture clock arrives 0.21 ps later. The ECO stage now has a third
+round, `eco/floor.tcl`, which buffers every register input under 1.0's
+figure; it buffered one, and 1.1 hands over +14.6 ps
+(runs/16_eco_hold_floor.rst). Release 1.1 is now the layout of commit
+426a8db (DEF sha256 fb4313b49db84890).
 
-Release 1.2, the speed grade, is the layout of commit 148bff4. Its whole
-sign-off gives `SIGNOFF OPEN tavistock_1200: 27 passed; open: bench,
+Release 1.2, the speed grade, is the layout of commit 148bff4, and
+rebuilds byte-identical at 426a8db (DEF sha256 ad6c40791b463175). Its
+whole sign-off gives `SIGNOFF OPEN tavistock_1200: 27 passed; open: bench,
 coverage, mutants, gatesim`, with setup, hold, ports, drop, DRC, LVS,
 frozen pins and outline and every other check passed, and its own checks
 pass 7 of 7. It is not signed off. The five open rows stand in `tb/pending`
@@ -146,24 +145,27 @@ they could not run. The same RTL passes all twelve runs at 0.834 ns
 (`make check-g1200-bench`), a period that the bench draws exactly, and
 `scripts/open_items.py` holds the sign-off to exactly those five rows. The
 grade's planted faults run in its whole sign-off, since the release bars
-allow no open item, and all ten were caught.
+allow no open item.
 
-`make release` on a clean checkout of commit 148bff4 (empty build and
-HOME, lock compared) ended with exit 0 after 151 minutes
-(runs/15_release_1_2.rst): 1.0 gave `SIGNOFF PASS tavistock: 30 passed`
-with the release bars and its ten faults, 1.1 gave `SIGNOFF PASS
+`make release` on a clean checkout of commit 426a8db (empty build and
+HOME, lock compared) ended with exit 0 after 110 minutes
+(runs/17_release.rst): 1.0 gave `SIGNOFF PASS tavistock: 30 passed` with
+the release bars and its ten faults, 1.1 gave `SIGNOFF PASS
 tavistock_eco1: 31 passed` with the release bars and its nine faults, the
 speed grade `SIGNOFF OPEN` on exactly its five rows with its ten faults,
-and the own checks passed 7 of 7 on each. All three DEFs came out
-byte-identical to the main tree's. This run settles the planted faults of
-1.1, which no earlier run had finished.
+the own checks passed 7 of 7 on each, and `make check-release-shas` found
+all three DEFs as their releases name them (`releases.sha256`). The
+release run of commit 148bff4 before the hold round gave the same verdicts
+(runs/15_release_1_2.rst) and settled the planted faults of 1.1, which no
+earlier run had finished.
 
 Closed for both releases: every check of the whole sign-off and the release
 bars with their planted faults, the own checks, the macro enables with each
 difference from the model explained in the integration notes, the chains'
-5% balance, `MB_COUNT`'s wrap by an unbounded proof, and mutants 9, 94 and
+5% balance, `MB_COUNT`'s wrap by an unbounded proof, mutants 9, 94 and
 99 by unbounded proofs (`make prove-survivor-9`, `prove-survivor-94`,
-`prove-survivor-99`; 9 on both releases). Every stage of the flow keeps
+`prove-survivor-99`; 9 on both releases), and 1.1's internal hold at 1.0's
+handed-over margin by the ECO's hold round. Every stage of the flow keeps
 every committed exception, and the flow stops on a stage whose constraints
 lose one (`scripts/stage_sdc_exceptions.py`).
 
@@ -179,21 +181,26 @@ What is estimated or left open:
 - DRC is sampled. On 1.0 the draws cover 189 of the die's 368 windows
   (runs/10_closure_checks.rst). On 1.1 the default draw and seeds 14, 15,
   16, 24, 25 and 28, each run in full and passed, cover 220 windows, among
-  them 33 of the 34 that the ECO touched (runs/14_speed_grade.rst).
+  them 33 of the 34 that the ECO touched (runs/14_speed_grade.rst). They ran
+  on the layout before the hold round. The round changed one window,
+  (3,7), which seed 16 checked again on the new layout and passed; the
+  other windows hold the same cells, fill and wires as before
+  (runs/16_eco_hold_floor.rst).
   Window (0,12) on the west edge (y 113.8 to 123.3 um), which holds part of
   the new port buffers, is open: in 119 draws (the default and seeds 9 to
   92 and 151 to 184) the sampled check never drew it, nor 28 other windows
   of the die. The project's own stand-in, `make check-eco-undrawn-window`, runs the
   flow's deck on that window and its two checked neighbours and finds only
   the neighbours' rules (via enclosures on the supply straps); it fails on
-  a planted M3 fault. On the speed grade only the default draw of 74
-  windows was run.
+  a planted M3 fault. On the speed grade the default draw and seeds 1, 2
+  and 3 passed and cover 179 of the 368 windows (runs/17_release.rst).
 - Sign-off's `rtl` check leaves 165 compare points of 1.0 and 163 of 1.1
   (compensation products, `u_direct.fwd_x` and `fwd_y`, a mode cost) to
   20,000 random cycles. `make equivalence-final` brings those register
   words out as ports and proves them with the equivalence tool: on 1.0 in
   97 s, and on 1.1 (`make eco-equivalence-final`, two threads) in 65 s, which
-  covers all 163 points that the rtl check of 1.1 left (runs/14_speed_grade.rst).
+  covers all 163 points that the rtl check of 1.1 left (runs/14_speed_grade.rst),
+  and in 51 s on 1.1's layout with the hold round (runs/16_eco_hold_floor.rst).
   The earlier run of that job on 1.1 gave no answer within 1,200 s; the
   cause was not found. A run of the rtl check that leaves other points
   would not be covered by that proof.
@@ -201,20 +208,12 @@ What is estimated or left open:
   that no output uses; no port shows it, and `make check-enables` fails on
   it. Mutant 99 of the 1.1 draw is proved only at the ranker's packets and
   the result queue's outputs, so a scan shift-out could still see it.
-- Hold margin of 1.1 (open). The ECO layout's internal hold at FF is
-  +13.6 ps (the scan hop from `u_mv_cost.half_cost[0][6]` to
-  `u_res_out.entry[1][221]`), 0.16 ps under the +13.8 ps that 1.0 handed
-  over. Timing both layouts side by side traced it: the hop's capture clock
-  arrives 0.21 ps later and its launch clock 0.05 ps later, because the
-  ECO's new wires couple to released clock nets (`clknet_0__014014_` gains
-  0.16 fF, 0.11 fF of it to one new net), and the 1.1 database timed with
-  1.0's parasitics gives 1.0's figures exactly. The worst port path moved
-  because the reference pin of the port budgets was chosen again after a
-  0.06 ps shift of the mean. A hold round that buffers every internal end
-  under 1.0's margin was tried on a copy of the ECO database and raised the
-  internal hold to +14.6 ps with one buffer; it was not made part of the ECO,
-  since it moves 1.1's layout and would need its sign-off and DRC windows
-  again, so 1.1 hands over +13.6 ps, as the integration notes say.
+- 1.1's worst hold at a port (+13.1 ps at FF, shift mode, `bwin_data[125]`)
+  is 0.2 ps under 1.0's (+13.3 ps, func mode). The path's own arrivals
+  moved by less than 0.1 ps; its budget counts from the register nearest
+  the mean clock arrival, and the ECO's 0.06 ps shift of the mean made
+  sign-off pick another register. The hold round leaves ports alone, and
+  the integration notes give 1.1's port figure as it is.
 
 ## Building and testing
 
@@ -234,14 +233,15 @@ The layout is repeatable at a fixed `NUM_CORES` (6 by default).
 | `make views` | the hand-off views of 1.0 and their check, with the integration figures report |
 | `make own-checks` | power shares, gated flops, SLVT share, four-state reset, scan chains with their balance and shift, BIST and macro enables on the final netlist |
 | `make eco-src` | the 1.1 sources: `eco/*.patch` applied to a copy of the RTL, bench and model in `build/eco/src`, with the cases that the patched model writes |
-| `make eco-gds`, `eco-views`, `eco-own-checks` | the 1.1 ECO on 1.0's routed database (patched synthesis, `eco/patch.py`, `eco/layout.tcl`, `eco/repair.tcl`, the flow's final steps), its views and its own checks |
+| `make eco-gds`, `eco-views`, `eco-own-checks` | the 1.1 ECO on 1.0's routed database (patched synthesis, `eco/patch.py`, then three rounds: `eco/layout.tcl` places and routes the patch, `eco/repair.tcl` repairs hold on the paths it made, `eco/floor.tcl` buffers every register input that the ECO's wiring took under 1.0's handed-over hold; then the flow's final steps), its views and its own checks |
 | `make check-eco-undrawn-window` | the flow's DRC deck on the one ECO window that the sampled check never draws, against its checked neighbours |
 | `make check-eco-function` | the 1.1 bench on the patched RTL (`--only lock,design,bench` of the ECO configuration) |
 | `make g1200-synth`, `g1200-place`, ..., `g1200-gds`, `g1200-views` | the speed grade's flow stage by stage and its views, in `build/g1200` |
 | `make g1200-own-checks`, `check-g1200-bench` | the own checks on the speed grade's layout at its clock, and every bench run on its RTL at 0.834 ns |
 | `make path-classes` | late paths by unit and register word on one database (`CLASSES_DB`, `CLASSES_SDC`, `CLASSES_SPEF`) |
 | `make signoff` | from a clean checkout: the layouts of 1.0 and the 1.1 ECO beside that of the speed grade, then each level's whole sign-off, one at a time, with its own checks alongside; the grade's run must be open on exactly its `tb/pending` rows |
-| `make release` | the layouts, then `signoff run --release` with the planted faults for 1.0 and 1.1, the speed grade's whole sign-off with its faults, and the own checks of all three, two sign-offs at a time |
+| `make release` | the layouts, then `signoff run --release` with the planted faults for 1.0 and 1.1, the speed grade's whole sign-off with its faults, and the own checks of all three, two sign-offs at a time; last, `make check-release-shas` |
+| `make check-release-shas` | the DEFs of 1.0, the 1.1 ECO and the speed grade against the sha256 sums that their releases name (`releases.sha256`) |
 | `make prove-survivor-9`, `prove-survivor-9-eco` | the unbounded two-part proof that mutant 9 changes no output of `mv_cost` in the block, on 1.0 and on 1.1 (`LAMBDA_FORM=no-load` must fail); 15 to 45 minutes on one core |
 | `make prove-survivor-94` | the unbounded proof that mutant 94 changes no output of `interp_read` (`PROVE_FORM=use-only` must fail) |
 | `make prove-survivor-99` | the unbounded proof that mutant 99 of the 1.1 draw changes no packet of `ranker` and no output of the result queue (`RANK_FORM=scored` must fail) |
