@@ -102,3 +102,30 @@ Seeds 1, 2 and 3 passed (1,496, 1,536 and 1,495 s). With the default draw
 of the release run they cover 179 of the die's 368 windows (48.6%;
 ``scripts/drc_windows.py --die 226.638 151.74`` on the four run folders),
 against 74 before.
+
+``make signoff`` on a clean checkout
+------------------------------------
+
+After the release run, ``make -k signoff`` ran on a second clean checkout
+of commit 426a8db (empty ``build/``, lock compared), from 10:01:58 to
+11:29:26 UTC on 2026-12-24 (5,248 s), with exit 0. It rebuilt the three
+layouts and ran each level's whole sign-off at 10 cores, one at a time,
+with the own checks of each level beside the next level's sign-off::
+
+    signoff run signoff/tavistock.toml -j 10
+    SIGNOFF PASS tavistock: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/tavistock_eco1.toml -j 10
+    SIGNOFF PASS tavistock_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff run signoff/tavistock_1200.toml -j 10
+    SIGNOFF OPEN tavistock_1200 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels
+    python3 scripts/open_items.py .../tavistock_1200/report.json tb/pending signoff/pending
+    PASS: open on exactly the listed rows
+    make own-checks (1.0, 1.1, speed grade)
+    7 passed, 0 failed   (each)
+
+The three DEFs came out as ``releases.sha256`` names them (695659a920cb7e5e,
+fb4313b49db84890, ad6c40791b463175), and the sign-off figures equal the
+release run's: setup +47.4 ps on 1.0 and 1.1 and +16.6 ps on the speed
+grade (SS), hold +13.3, +13.1 and +14.4 ps (FF), power 119.12, 119.12 and
+143.64 mW. The speed grade's ten planted faults ran in its whole sign-off
+and were all caught.

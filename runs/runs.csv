@@ -15,3 +15,4 @@ run,date,commit or tree state,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,D
 15_release_1_2,2026-12-24,148bff4 (clean checkout),release,0.017,0.000,0.014,0,0,10559,"make release: 1.0 SIGNOFF PASS 30 and 1.1 SIGNOFF PASS 31 with the release bars and their faults (10 and 9 caught); speed grade SIGNOFF OPEN on exactly its five bench rows, faults 10 of 10; own checks 7 of 7 on all three; DEFs byte-identical; 9,084 s"
 16_eco_hold_floor,2026-12-24,e359892 (main tree),signoff,0.047,0.000,0.013,0,0,10541,"1.1 ECO: third round buffers the one register input under 1.0's handed-over 13.75 ps; internal hold handed over 13.6 to 14.6 ps; SIGNOFF PASS 30; DRC seed 16 checks the one changed window (3,7); DEF fb4313b49db84890"
 17_release,2026-12-24,426a8db (clean checkout),release,0.017,0.000,0.014,0,0,10559,"make release: 1.0 SIGNOFF PASS 30 and 1.1 (with the ECO's hold round) SIGNOFF PASS 31 with the release bars and their faults (10 and 9 caught); speed grade SIGNOFF OPEN on exactly its five bench rows, faults 10 of 10; own checks 7 of 7 on all three; check-release-shas passed on all three DEFs; 6,599 s; slack and area columns are the speed grade's"
+18_make_signoff,2026-12-24,426a8db (clean checkout),signoff,0.017,0.000,0.014,0,0,10559,"make signoff: 1.0 SIGNOFF PASS 29, 1.1 SIGNOFF PASS 30, speed grade SIGNOFF OPEN on exactly its five bench rows with faults 10 of 10; own checks 7 of 7 on all three; DEFs as releases.sha256; 5,248 s; slack and area columns are the speed grade's"

@@ -158,6 +158,11 @@ all three DEFs as their releases name them (`releases.sha256`). The
 release run of commit 148bff4 before the hold round gave the same verdicts
 (runs/15_release_1_2.rst) and settled the planted faults of 1.1, which no
 earlier run had finished.
+`make signoff` on a second clean checkout of commit 426a8db ended with exit
+0 after 87 minutes: `SIGNOFF PASS` for 1.0 (29 checks) and 1.1 (30), the
+speed grade `SIGNOFF OPEN` on exactly its five rows with its ten faults
+caught, own checks 7 of 7 on each, and the same DEFs and figures
+(runs/17_release.rst).
 
 Closed for both releases: every check of the whole sign-off and the release
 bars with their planted faults, the own checks, the macro enables with each
