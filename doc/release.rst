@@ -34,7 +34,7 @@ hold round to 1.1's ECO, rebuilt the speed grade byte-identical and gave
 the same verdicts and figures for it, the release bars of 1.0 and of 1.1's
 new layout with all their faults caught, and checked all three DEFs
 against ``releases.sha256`` (runs/17_release.rst). Its DRC has since run
-on seeds 1 to 3 besides the default draw, 179 of the die's 368 windows,
+on seeds 1 to 9 besides the default draw, 239 of the die's 368 windows,
 all passing.
 
 .. list-table::

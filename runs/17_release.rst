@@ -103,6 +103,44 @@ of the release run they cover 179 of the die's 368 windows (48.6%;
 ``scripts/drc_windows.py --die 226.638 151.74`` on the four run folders),
 against 74 before.
 
+After the release run, seeds 4 to 9 ran on the same layout, six at a time
+on 2 cores each (14:34 to 15:04 UTC), with the same command. Each passed
+(1,706 to 1,740 s). ``scripts/drc_windows.py`` on the ten run folders::
+
+    g1200_release (default draw): 74 windows, 74 not covered before
+    seed1: 74 windows, 46 not covered before
+    seed2: 74 windows, 37 not covered before
+    seed3: 74 windows, 22 not covered before
+    seed4: 74 windows, 16 not covered before
+    seed5: 74 windows, 15 not covered before
+    seed6: 74 windows, 7 not covered before
+    seed7: 74 windows, 6 not covered before
+    seed8: 74 windows, 11 not covered before
+    seed9: 74 windows, 5 not covered before
+    covered 239 of 368 windows (64.9%), 23 x 16 windows of 9.85 x 9.48 um
+    #.##.#...#.###.#.##....
+    ..#..#....#.#####...#..
+    #...#..#.##.######..#.#
+    .....#...##.######..#..
+    .#################..#.#
+    .##################.#..
+    .############..###..#..
+    ##################..#..
+    ###################.##.
+    ###################.##.
+    .#####...###.#########.
+    #.####...#############.
+    #....#...##.#########..
+    #....#...##.####.#####.
+    ..#..#...#..####.###.#.
+    ..##.##...#.###...#....
+
+Each further seed adds fewer new windows, since the draw favours windows
+with cells. Of the 129 windows never drawn, 75 lie more than half over the
+ten SRAM macros (placements from the grade's DEF, sizes from their LEFs),
+which the deck sees as black boxes, 28 more lie on the die's edge, and 26
+are other core windows.
+
 ``make signoff`` on a clean checkout
 ------------------------------------
 

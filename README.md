@@ -107,7 +107,7 @@ tree (runs/14_speed_grade.rst).
 | routing layers | signals on M1 to M7 | M2 to M7, 0 global route overflow, 0 router violations, 455,616 um of wire | sign-off `routing` |
 | scan | chains within 5%, a shift through every chain | 16 chains of 823 or 824 flops, shifted | `make g1200-own-checks` |
 | memory BIST, macro enables | as 1.0 | pass on the final netlist | `make g1200-own-checks` |
-| LVS, DRC | clean | pass (DRC on the default draw and seeds 1 to 3, 179 of 368 windows) | sign-off `lvs`, `drc` |
+| LVS, DRC | clean | pass (DRC on the default draw and seeds 1 to 9, 239 of 368 windows) | sign-off `lvs`, `drc` |
 | bench, gate-level runs, coverage, mutants | pass | open: the locked bench draws `clk` at 834 ps for 833.3 (see Status) | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 
 ## Status
@@ -192,13 +192,16 @@ What is estimated or left open:
   other windows hold the same cells, fill and wires as before
   (runs/16_eco_hold_floor.rst).
   Window (0,12) on the west edge (y 113.8 to 123.3 um), which holds part of
-  the new port buffers, is open: in 119 draws (the default and seeds 9 to
+  the new port buffers, is open (tool: sign-off's drawn sample never reaches
+  it, and it has no way to name a window): in 119 draws (the default and seeds 9 to
   92 and 151 to 184) the sampled check never drew it, nor 28 other windows
   of the die. The project's own stand-in, `make check-eco-undrawn-window`, runs the
   flow's deck on that window and its two checked neighbours and finds only
   the neighbours' rules (via enclosures on the supply straps); it fails on
-  a planted M3 fault. On the speed grade the default draw and seeds 1, 2
-  and 3 passed and cover 179 of the 368 windows (runs/17_release.rst).
+  a planted M3 fault. On the speed grade the default draw and seeds 1 to 9
+  passed and cover 239 of the 368 windows (runs/17_release.rst); of the
+  129 never drawn, 75 lie mostly over the SRAM macros, which the deck sees
+  as black boxes, and 28 on the die's edge.
 - Sign-off's `rtl` check leaves 165 compare points of 1.0 and 163 of 1.1
   (compensation products, `u_direct.fwd_x` and `fwd_y`, a mode cost) to
   20,000 random cycles. `make equivalence-final` brings those register
