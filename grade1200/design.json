@@ -75,7 +75,7 @@
       "+test=stalls",
       "+test=edges",
       "+test=direct",
-      "+test=regs",
+      "+test=regs +reg_period_ns=10.0246",
       "+test=mbist",
       "+test=mbist +stuck_macro=u_anchor_1",
       "+test=mbist +stuck_macro=u_",

@@ -27,11 +27,9 @@ $(G1200_STEPS:%=g1200-%): eco-src
 # The grade's own checks run the bench with its clock and constraints
 G1200_CHECK_TIMING := CHECK_SDC=$(G1200_FUNC_SDC) CHECK_PERIOD_NS=0.8333
 
-# The bench on the grade's RTL at a clock the bench can draw. Its clock
-# toggles every period_ns / 2 at a 1 ps precision, so +period_ns=0.8333 runs
-# clk at 834 ps while its edge arithmetic assumes 833.3 ps, and the regs
-# run's race writes miss their edge (tb/pending). At 0.834 ns both agree.
-G1200_BENCH_PERIOD_NS ?= 0.834
+# The bench on the grade's RTL at the grade's clock, with the design
+# description's plusargs (its register run takes reg_clk at 10.0246 ns)
+G1200_BENCH_PERIOD_NS ?= 0.8333
 .PHONY: check-g1200-bench
 check-g1200-bench: eco-src
 	BENCH_DESIGN=$(G1200_ROOT)/design.json BENCH_SRC=$(ECO_SRC) BENCH_PERIOD_NS=$(G1200_BENCH_PERIOD_NS) \

@@ -35,6 +35,34 @@ for name in "${order[@]}"; do
     [ -n "${runs[$name]:-}" ] || { echo "unknown run $name"; exit 2; }
 done
 
+# The design description's runs, as sign-off takes them: each must be one of
+# the runs above, and a plusarg that it adds (such as +reg_period_ns) is added
+# to that run here too
+extras=$(python3 - "$design" "${runs[@]}" <<'PY'
+import json
+import sys
+
+bench = json.load(open(sys.argv[1]))["bench"]["plusargs"]
+known = {" ".join(sorted(run.split())) for run in sys.argv[2:]}
+for entry in bench:
+    words = entry.split()
+    base = [w for w in words if w.startswith(("+test=", "+stuck_macro="))]
+    extra = [w for w in words if w not in base]
+    key = " ".join(sorted(base))
+    if key not in known:
+        sys.exit(f"FAIL: the design description's run '{entry}' is not a run of this script")
+    if extra:
+        print(f"{key}\t{' '.join(extra)}")
+PY
+) || { echo "$extras"; exit 2; }
+for name in "${!runs[@]}"; do
+    key=$(tr ' ' '\n' <<< "${runs[$name]}" | LC_ALL=C sort | tr '\n' ' ' | sed 's/ $//')
+    extra=$(awk -F '\t' -v key="$key" '$1 == key { print $2 }' <<< "$extras")
+    if [ -n "$extra" ]; then
+        runs[$name]="${runs[$name]} $extra"
+    fi
+done
+
 # Build
 mkdir -p "$build"
 rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
