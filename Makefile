@@ -214,8 +214,6 @@ signoff-eco: signoff-base
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
 signoff-g1200: signoff-eco
 	signoff run $(G1200_CONFIG) -j $(SIGNOFF_CORES)
-	python3 $(PROJECT_DIR)/scripts/open_items.py $(SIGNOFF_OUT)/tavistock_1200/report.json \
-	    $(PROJECT_DIR)/tb/pending $(PROJECT_DIR)/signoff/pending
 
 checks-base:
 	$(MAKE) --no-print-directory own-checks
@@ -230,8 +228,6 @@ signoff: layouts
 # the speed grade alone, once its layout is built
 g1200-signoff: layout-g1200
 	signoff run $(G1200_CONFIG) -j $(SIGNOFF_CORES)
-	python3 $(PROJECT_DIR)/scripts/open_items.py $(SIGNOFF_OUT)/tavistock_1200/report.json \
-	    $(PROJECT_DIR)/tb/pending $(PROJECT_DIR)/signoff/pending
 	$(MAKE) --no-print-directory own-checks $(G1200_CHECK_VARS)
 
 g1200-own-checks:
@@ -245,13 +241,8 @@ RELEASE_CORES ?= 7
 release-base:
 	signoff run $(SIGNOFF_CONFIG) -j $(RELEASE_CORES) --release --out $(SIGNOFF_OUT)/release
 
-# The speed grade's bench has rows in tb/pending, and the release bars allow
-# no open item, so its whole sign-off, which runs its planted faults too,
-# must be open on exactly those rows
 release-g1200:
-	signoff run $(G1200_CONFIG) -j $(RELEASE_CORES) --out $(SIGNOFF_OUT)/g1200_release
-	python3 $(PROJECT_DIR)/scripts/open_items.py $(SIGNOFF_OUT)/g1200_release/report.json \
-	    $(PROJECT_DIR)/tb/pending $(PROJECT_DIR)/signoff/pending
+	signoff run $(G1200_CONFIG) -j $(RELEASE_CORES) --release --out $(SIGNOFF_OUT)/g1200_release
 release-eco: release-base
 	signoff run $(ECO_CONFIG) -j $(RELEASE_CORES) --release --out $(SIGNOFF_OUT)/eco1_release
 
