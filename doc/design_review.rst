@@ -298,12 +298,15 @@ they ran or computed.
        runs, coverage and mutants fail with it. The same bench passes at
        0.832, 0.834 and 1.0 ns.
      - high
-     - The bench is locked, so the rows stand in ``tb/pending`` with the
-       failing case. The constraints and the limits keep 833.3 ps, which
-       sign-off times, and every bench run is also run on the grade's RTL
-       at 0.834 ns, a period the bench draws exactly.
-     - ``tb/pending``, ``make check-g1200-bench`` (12 of 12 at 0.834 ns;
-       ``regs`` fails at 0.8333 ns)
+     - Fixed at its cause in the bench: its time precision is 1 fs, so
+       every delay that it computes from ``+period_ns`` is drawn exactly
+       and ``clk`` runs at the 833.3 ps that its edge arithmetic assumes.
+       Each run prints the period it drew, from its first and last rising
+       edges. No check changed, and at 1.0 ns the FIGURE lines of 1.0 and
+       1.1 are as before.
+     - sign-off ``bench``, ``gatesim``, ``coverage`` and ``mutants`` on the
+       grade at 0.8333 ns; the register run draws 833.300 ps over 40,089
+       rising edges (runs/18_bench_clock.rst)
    * - 32
      - The grade does not keep 1.0's pins. The first layout's pins were
        placed from its own placement inside 1.0's bands, and sign-off's
@@ -380,10 +383,14 @@ they ran or computed.
 
 The reviewers also raised these, with no failing case:
 
-- At 834 ps the register run samples requests at 76 of the 100 ``clk``
-  phases that row 29 asks for, since ``reg_clk`` at 10.03 ns no longer steps
-  through every phase of the faster clock. The run prints 97, because it
-  bins the phases with the period it was given.
+- At 834 ps the register run sampled requests at 76 of the 100 ``clk``
+  phases that row 29 asks for, and printed 97, because it binned the
+  phases with the period it was given. With the bench drawing 833.3 ps,
+  ``reg_clk`` at 10.03 ns reaches 98 of them. The grade's register run
+  takes ``reg_clk`` at 10.0246 ns (``+reg_period_ns`` in its design
+  description): twelve ``clk`` periods plus 25.0 ps, a step of 3% of
+  ``clk``, prime to 100, so it reaches all 100 (runs/18_bench_clock.rst).
+  The grade's reset run keeps 10.03 ns and reaches 81, as 1.0's reaches 79.
 - The register handshake's synchronizers have 167 ps less to resolve in.
   The kit gives no metastability data, so no MTBF was computed for either
   grade.

@@ -593,9 +593,9 @@ clock. 1.0's grid holds the drop under the 2.4% that the specification
 allows at the measured load (the README gives the figures of the release
 run).
 
-The bench draws its clock in half periods at a 1 ps precision, so
-``+period_ns=0.8333`` runs ``clk`` at 834 ps, and the register run's race
-writes, which count edges at 833.3 ps, land on the wrong edge after about
-1,200 cycles. The bench is fixed, so those runs stand as pending rows, and
-``make check-g1200-bench`` runs every bench run on the grade's RTL at
-0.834 ns, which the bench draws exactly.
+The bench draws every delay at a 1 fs precision, so ``+period_ns=0.8333``
+runs ``clk`` at exactly 833.3 ps, the period that its edge arithmetic and
+the grade's constraints assume; each run prints the period it drew. The
+grade's register run takes ``reg_clk`` at 10.0246 ns, twelve ``clk`` periods
+plus 25 ps, so that its requests meet ``clk`` at every one of its 100
+phases.
