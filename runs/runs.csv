@@ -16,3 +16,5 @@ run,date,commit or tree state,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,D
 16_eco_hold_floor,2026-12-24,e359892 (main tree),signoff,0.047,0.000,0.013,0,0,10541,"1.1 ECO: third round buffers the one register input under 1.0's handed-over 13.75 ps; internal hold handed over 13.6 to 14.6 ps; SIGNOFF PASS 30; DRC seed 16 checks the one changed window (3,7); DEF fb4313b49db84890"
 17_release,2026-12-24,426a8db (clean checkout),release,0.017,0.000,0.014,0,0,10559,"make release: 1.0 SIGNOFF PASS 30 and 1.1 (with the ECO's hold round) SIGNOFF PASS 31 with the release bars and their faults (10 and 9 caught); speed grade SIGNOFF OPEN on exactly its five bench rows, faults 10 of 10; own checks 7 of 7 on all three; check-release-shas passed on all three DEFs; 6,599 s; slack and area columns are the speed grade's"
 18_make_signoff,2026-12-24,426a8db (clean checkout),signoff,0.017,0.000,0.014,0,0,10559,"make signoff: 1.0 SIGNOFF PASS 29, 1.1 SIGNOFF PASS 30, speed grade SIGNOFF OPEN on exactly its five bench rows with faults 10 of 10; own checks 7 of 7 on all three; DEFs as releases.sha256; 5,248 s; slack and area columns are the speed grade's"
+18_bench_clock,2026-12-24,04853d9 (main tree),signoff,0.017,0.000,0.014,0,0,10559,"speed grade with the bench drawing clk at 833.3 ps (1 fs precision) and reg_clk at 10.0246 ns in its register run: signoff --release SIGNOFF PASS 31 with faults 10 of 10, coverage 99.85% lines, mutants 28 of 30 and 18 of 20; requests sampled at 100 of 100 clk phases; final equivalence covers the 162 random points in 99 s; 143.7 mW"
+19_release,2026-12-24,04853d9 (clean checkout),release,0.017,0.000,0.014,0,0,10559,"make release: SIGNOFF PASS with the release bars and faults for 1.0 (30 checks, 10 faults), 1.1 (31, 9) and the speed grade (31, 10); own checks 7 of 7 on all three; check-release-shas passed on all three DEFs; 9,892 s; slack and area columns are the speed grade's"

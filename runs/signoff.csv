@@ -26,14 +26,14 @@ tavistock,timed_endpoints,57826
 tavistock,wire_length_um,429320
 tavistock_1200,bench_cycles_per_mb,114
 tavistock_1200,bench_halfrate_cycles_per_mb,183.92
-tavistock_1200,bench_idle_end_ns,6233.73
-tavistock_1200,bench_idle_start_ns,2063.73
+tavistock_1200,bench_idle_end_ns,6229.33
+tavistock_1200,bench_idle_start_ns,2062.83
 tavistock_1200,bench_lanes,8
 tavistock_1200,bench_latency_cycles,146
-tavistock_1200,bench_quarter_end_ns,7505.58
-tavistock_1200,bench_quarter_start_ns,3235.5
-tavistock_1200,bench_workload_end_ns,24250.6
-tavistock_1200,bench_workload_start_ns,12841.5
+tavistock_1200,bench_quarter_end_ns,7500.12
+tavistock_1200,bench_quarter_start_ns,3233.62
+tavistock_1200,bench_workload_end_ns,24231.1
+tavistock_1200,bench_workload_start_ns,12831.6
 tavistock_1200,cell_area_um2,10559.3
 tavistock_1200,core_area_um2,33577.4
 tavistock_1200,die_area_um2,34390.1
@@ -43,7 +43,7 @@ tavistock_1200,hold_slack_ns,0.014396
 tavistock_1200,latency_budget_ratio,0.9125
 tavistock_1200,max_delays_ns,0.8333
 tavistock_1200,period_ns,0.8333
-tavistock_1200,power_mw,143.643
+tavistock_1200,power_mw,143.708
 tavistock_1200,setup_slack_ns,0.016593
 tavistock_1200,synth_cells,53128
 tavistock_1200,throughput_budget_ratio,0.890625
