@@ -50,8 +50,11 @@ about 100 ps of setup at SS. The SS model gives ``clk`` a minimum period of
 825.2 ps. Inside the block the worst setup slack at SS is +8.1 ps and the
 worst hold slack at FF +16.1 ps (``u_pred_buf.words[18][108]`` to
 ``u_pred_buf.words[19][108]``, a scan hop), which is the internal hold
-margin that the grade hands over. Its power and drop are in the README's
-1.2 table; the drop stays under the specification's 2.4% on 1.0's grid.
+margin that the grade hands over. In the release run of commit 04853d9 it
+draws 143.7 mW in sign-off's power (the macros' allowances scaled to
+6.0, 8.4 and 3.6 mW), and the static drop at that load is 1.89% (13.2 mV)
+on VDD and 1.75% (12.2 mV) on VSS, under the specification's 2.4% on 1.0's
+grid.
 
 Outline and pins
 ----------------

@@ -7,35 +7,29 @@ Release 1.2
 Release 1.2 is the speed grade 1200: the function of 1.1, unchanged in
 ports, registers and cycles, laid out anew for ``clk`` at 833.3 ps
 (1.2 GHz). It serves about 38 channels of 1080i at 60 fields/s against
-about 32 for 1.0 and 1.1. It is the layout of commit 148bff4 (DEF sha256
+about 32 for 1.0 and 1.1. Its layout is that of commit 148bff4 (DEF sha256
 ad6c40791b463175), in 1.0's die and with every pin where 1.0 has it, so
 it fits 1.0's place in a chip floorplan. Its timing models are new, and
 its clock arrives about 100 ps earlier than 1.0's, so a chip balances its
 clock tree again when it changes grade (the integration notes give the
 figures).
 
-``make release`` on a clean checkout of that commit rebuilt 1.0, the 1.1
-ECO and the speed grade (runs/15_release_1_2.rst). The grade's whole
-sign-off gave ``SIGNOFF OPEN tavistock_1200: 27 passed; open: bench,
-coverage, mutants, gatesim``, open on exactly its pending rows, with its ten
-planted faults caught, and its own checks passed 7 of 7. The same run gave
-``SIGNOFF PASS`` with the release bars for 1.0 (30 checks, ten faults) and
-1.1 (31 checks, nine faults), which settles 1.1's faults. Setup at SS is +16.6 ps and hold at FF +14.4 ps
-in both modes, the SLVT share is 12.7%, sign-off's power is 143.6 mW with
-1.89% of static drop on VDD, and idle and quarter load take 2.6% and 25.5%
-of full load. The grade is not signed off, because the locked bench draws
-``clk`` at 834 ps for a period of 833.3 ps and its register run then misses
-its edges, which fails the bench, the gate-level register runs, coverage
-and mutants. The same RTL passes every bench run at 0.834 ns. These five
-rows stand in ``tb/pending``.
+Release 1.2 is signed off at commit 04853d9: ``make release`` on a clean
+checkout of that commit (runs/19_release.rst) gave ``SIGNOFF PASS`` with the
+release bars and planted faults for 1.0, 1.1 and the speed grade, the own
+checks 7 of 7 on each, and all three DEFs as ``releases.sha256`` names
+them.
 
-``make release`` on a clean checkout of commit 426a8db, which adds the
-hold round to 1.1's ECO, rebuilt the speed grade byte-identical and gave
-the same verdicts and figures for it, the release bars of 1.0 and of 1.1's
-new layout with all their faults caught, and checked all three DEFs
-against ``releases.sha256`` (runs/17_release.rst). Its DRC has since run
-on seeds 1 to 9 besides the default draw, 239 of the die's 368 windows,
-all passing.
+Until commit 8d595be the grade's sign-off was open on five rows, all from
+one defect of the bench: it drew ``clk`` at a 1 ps precision, so
+``+period_ns=0.8333`` ran the clock at 834 ps while its register run's race
+writes counted edges at 833.3 ps, and at cycle 38,590 a write landed on the
+wrong edge. The bench now draws every delay at a 1 fs precision, and every
+run reports the period it drew: 833.300 ps. Its FIGURE lines at 1.0 ns are
+as before on 1.0 and 1.1. The grade's register run takes ``reg_clk`` at
+10.0246 ns, so its requests meet ``clk`` at all 100 phases (98 at the
+default 10.03 ns). runs/18_bench_clock.rst gives the diff, the runs and the
+grade's first release-bar run with the fixed bench.
 
 .. list-table::
    :header-rows: 1
@@ -63,13 +57,16 @@ all passing.
      - 12.7%
    * - power, static drop on VDD
      - 119.1 mW, 1.57%
-     - 143.6 mW, 1.89%
+     - 143.7 mW, 1.89%
    * - idle and quarter-load shares, gated flops
      - 2.1%, 25.2%, 99.6%
      - 2.6%, 25.5%, 99.6%
    * - scan
      - 16 chains of 822 to 829 flops
      - 16 chains of 823 or 824 flops
+   * - coverage (lines, branches); mutants caught (whole draw, control)
+     - 99.85%, 99.51%; 28 of 30, 18 of 20
+     - 99.85%, 99.51%; 28 of 30, 18 of 20
 
 Release 1.1
 -----------
@@ -169,8 +166,7 @@ drawn by the sampled DRC. The internal hold at FF of the first layout,
 0.16 ps under the margin that 1.0 handed over, is fixed in the layout of
 commit 426a8db (+14.6 ps). The 163 compare points that the
 ``rtl`` check leaves to random cycles are now proved by the final
-equivalence. The README's Status lists these and the estimates that the
-releases share.
+equivalence. The open items and estimates below list what remains.
 
 Release 1.0
 -----------
@@ -247,3 +243,152 @@ Open items
 - ``MB_COUNT`` wrapping is not simulated, since it needs 2^32 packets; an
   unbounded proof on the register unit covers it
   (``make prove-mb-count-wrap``).
+
+Open items and estimates
+------------------------
+
+These hold for every release unless a release is named.
+
+- **1.1 DRC window (0,12).** Window (0,12) on the west edge (y 113.8 to
+  123.3 um) holds part of the ECO's new port buffers. Sign-off's sampled
+  DRC never draws it, and no setting names a window: in 119 draws (the
+  default and seeds 9 to 92 and 151 to 184) it never came up, nor did 28
+  other windows of the die. ``scripts/eco_windows.py`` fails on it, and the
+  row stands in ``tb/pending`` under that script's key with a reason that
+  starts 'tool:'. The project's own stand-in, ``make
+  check-eco-undrawn-window``, runs the flow's deck on that window and its
+  two checked neighbours and finds only the neighbours' rules (via
+  enclosures on the supply straps); it fails on a planted M3 fault.
+- **SRAM views.** The SRAM macros have typical-only timing views and no
+  layout, so their paths are timed with a 10% derate, their power is what
+  Liberty states plus the specification's 5, 7 and 3 mW (6.0, 8.4 and
+  3.6 mW at 1.2 GHz), and DRC and LVS treat them as black boxes. ASAP7 has
+  no sign-off DRC deck; the flow's deck runs and its stock markers are
+  counted, not judged.
+- **Power** comes from zero-delay activity at the typical corner, so glitch
+  power is left out.
+- **DRC is sampled.** On 1.0 the draws cover 189 of the die's 368 windows
+  (runs/10_closure_checks.rst). On 1.1 the default draw and seeds 14, 15,
+  16, 24, 25 and 28 cover 220 windows, among them 33 of the 34 that the
+  ECO touched (runs/14_speed_grade.rst); they ran on the layout before the
+  hold round, which changed one window, (3,7), checked again by seed 16
+  (runs/16_eco_hold_floor.rst). On the speed grade the default draw and
+  seeds 1 to 9 cover 239 of the 368 windows (runs/17_release.rst); of the
+  129 never drawn, 75 lie mostly over the SRAM macros, which the deck sees
+  as black boxes, and 28 on the die's edge.
+- **Random compare points.** Sign-off's ``rtl`` check leaves about 160
+  compare points of each level (compensation products, ``u_direct.fwd_x``
+  and ``fwd_y``, a mode cost) to 20,000 random cycles. ``make
+  equivalence-final``, ``eco-equivalence-final`` and
+  ``g1200-equivalence-final`` bring those register words out as ports and
+  prove them on each final netlist: 1.0 in 97 s, 1.1 in 51 s on its layout
+  with the hold round (runs/16_eco_hold_floor.rst), and the speed grade in 99 s on six threads, which covers all 162 points
+  that its rtl check left (70 and 74 product bits of the two pipes, 9 of
+  ``fwd_x``, 9 of ``fwd_y``; runs/18_bench_clock.rst). A run of
+  the rtl check that leaves other points would not be covered by those
+  proofs.
+- **Surviving mutants.** The draws of 1.1 and of the speed grade (the same
+  RTL) leave survivors 4, 9, 94 and 99. Survivor 4 (a read enable of the
+  backward pipe stuck at 1) only adds reads that no output uses; no port
+  shows it, and ``make check-enables``, one of the own checks, fails on it.
+  Survivors 9, 94 and 99 are proved by unbounded proofs to change no output
+  of their units (``make prove-survivor-9-eco``, ``prove-survivor-94``,
+  ``prove-survivor-99``); mutant 99 only at the ranker's packets and the
+  result queue's outputs, so a scan shift-out could still see it.
+- **1.1's port hold.** 1.1's worst hold at a port (+13.1 ps at FF, shift
+  mode, ``bwin_data[125]``) is 0.2 ps under 1.0's (+13.3 ps, func mode).
+  The path's own arrivals moved by less than 0.1 ps; its budget counts from
+  the register nearest the mean clock arrival, and the ECO's 0.06 ps shift
+  of the mean made sign-off pick another register. The integration notes
+  give 1.1's port figure as it is.
+- **Metastability.** The kit gives no metastability data, so no MTBF was
+  computed for the register handshake's synchronizers at either clock.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make ci``
+     - the test command: bench with coverage and mutants, the flow through global placement with its floorplan, scan, stage-constraint and feed-point checks, equivalence of the placed netlist with the RTL, the early sign-off, the proofs on mutant 94 and on ``MB_COUNT``'s wrap, the 1.1 bench with the proof on its mutant 99, and the speed grade's flow through global placement with its floorplan check, equivalence, early sign-off and bench
+   * - ``make bench``
+     - the twelve testbench runs of 1.0 in Verilator
+   * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
+     - the 1.0 flow stage by stage; a stage reruns when its inputs' content changes
+   * - ``make views``
+     - the hand-off views of 1.0 and their check, with the integration figures report
+   * - ``make own-checks``
+     - power shares, gated flops, SLVT share, four-state reset, scan chains with their balance and shift, BIST and macro enables on the final netlist
+   * - ``make eco-src``
+     - the 1.1 sources: ``eco/*.patch`` applied to a copy of the RTL, bench and model in ``build/eco/src``, with the cases that the patched model writes
+   * - ``make eco-gds``, ``eco-views``, ``eco-own-checks``
+     - the 1.1 ECO on 1.0's routed database (patched synthesis, ``eco/patch.py``, then three rounds: ``eco/layout.tcl`` places and routes the patch, ``eco/repair.tcl`` repairs hold on the paths it made, ``eco/floor.tcl`` buffers every register input that the ECO's wiring took under 1.0's handed-over hold; then the flow's final steps), its views and its own checks
+   * - ``make check-eco-undrawn-window``
+     - the flow's DRC deck on the one ECO window that the sampled check never draws, against its checked neighbours
+   * - ``make check-eco-function``
+     - the 1.1 bench on the patched RTL (``--only lock,design,bench`` of the ECO configuration)
+   * - ``make g1200-synth``, ``g1200-place``, ..., ``g1200-gds``, ``g1200-views``
+     - the speed grade's flow stage by stage and its views, in ``build/g1200``
+   * - ``make g1200-own-checks``, ``check-g1200-bench``
+     - the own checks on the speed grade's layout at its clock, and every bench run on its RTL at 0.8333 ns with its design description's plusargs
+   * - ``make path-classes``
+     - late paths by unit and register word on one database (``CLASSES_DB``, ``CLASSES_SDC``, ``CLASSES_SPEF``)
+   * - ``make signoff``
+     - from a clean checkout: the layouts of 1.0 and the 1.1 ECO beside that of the speed grade, then each level's whole sign-off, one at a time, with its own checks alongside
+   * - ``make release``
+     - the layouts, then ``signoff run --release`` with the planted faults for 1.0, 1.1 and the speed grade, and the own checks of all three, two or three sign-offs at a time; last, ``make check-release-shas``
+   * - ``make check-release-shas``
+     - the DEFs of 1.0, the 1.1 ECO and the speed grade against the sha256 sums that their releases name (``releases.sha256``)
+   * - ``make prove-survivor-9``, ``prove-survivor-9-eco``
+     - the unbounded two-part proof that mutant 9 changes no output of ``mv_cost`` in the block, on 1.0 and on 1.1 (``LAMBDA_FORM=no-load`` must fail); 15 to 45 minutes on one core
+   * - ``make prove-survivor-94``
+     - the unbounded proof that mutant 94 changes no output of ``interp_read`` (``PROVE_FORM=use-only`` must fail)
+   * - ``make prove-survivor-99``
+     - the unbounded proof that mutant 99 of the 1.1 draw changes no packet of ``ranker`` and no output of the result queue (``RANK_FORM=scored`` must fail)
+   * - ``make prove-mb-count-wrap``
+     - the unbounded proof that ``MB_COUNT`` counts result packets modulo 2^32 (``COUNT_FORM=saturating`` must fail)
+   * - ``make equivalence-final``, ``eco-equivalence-final``, ``g1200-equivalence-final``
+     - the final netlist against the RTL with the register words that sign-off leaves to random cycles brought out as ports, for 1.0, 1.1 and the speed grade
+
+Testbench runs
+--------------
+
+The 1.1 bench (``eco/bench.patch``) keeps these twelve runs and their cycle
+checks, sends varied channels in every run (0 and 63 in every eight MBs, no
+two neighbours alike, across resets, BIST and back-pressure) and checks
+every result's channel exactly.
+
+The bench draws every delay at a 1 fs precision, so each run's clock is exactly the ``+period_ns`` it is given, and each run prints the period it drew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``+test=workload``
+     - sustained full load over whole 120-MB rows; ``cycles_per_mb``, ``lanes`` and the power window
+   * - ``+test=quarter``
+     - one MB every 512 cycles, fills running ahead; the quarter-load power window
+   * - ``+test=idle``
+     - no descriptors with the buffers full; the idle power window
+   * - ``+test=latency``
+     - isolated and back-to-back descriptors, first MB of a row, late anchor words; ``latency_cycles``
+   * - ``+test=stalls``
+     - result back-pressure, half-rate fills and fill contention
+   * - ``+test=edges``
+     - widths 4 and 45, row and field starts, vectors at and beyond the reach in every polarity pairing, every sub-pixel phase
+   * - ``+test=direct``
+     - intra anchors, every polarity count, medians, BFRACTION values, out-of-reach direct vectors
+   * - ``+test=regs``
+     - register map, unmapped addresses, two parameter sets, lambda per set, a lambda rewritten after its MB started, ``GEOMETRY`` written in flight, writes meeting descriptors, ``seq_error``, ``reg_clk`` at 10.03 ns (10.0246 ns on the speed grade), requests sampled at every phase of ``clk``
+   * - ``+test=mbist``
+     - BIST from idle, refused during traffic, a new field after it
+   * - ``+test=mbist +stuck_macro=u_anchor_1``
+     - BIST fails with exactly that macro's bit
+   * - ``+test=mbist +stuck_macro=u_``
+     - every macro stuck: all eleven fail bits
+   * - ``+test=resets``
+     - each reset alone in mid-traffic and both together at their minimum lengths, in each cycle of a register transfer, the exact release edges, ``test_mode`` at 1, ``reg_clk`` at 10.03 ns
