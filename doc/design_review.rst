@@ -306,7 +306,7 @@ they ran or computed.
        1.1 are as before.
      - sign-off ``bench``, ``gatesim``, ``coverage`` and ``mutants`` on the
        grade at 0.8333 ns; the register run draws 833.300 ps over 40,089
-       rising edges (runs/18_bench_clock.rst)
+       rising edges (runs/19_bench_clock.rst)
    * - 32
      - The grade does not keep 1.0's pins. The first layout's pins were
        placed from its own placement inside 1.0's bands, and sign-off's
@@ -389,7 +389,7 @@ The reviewers also raised these, with no failing case:
   ``reg_clk`` at 10.03 ns reaches 98 of them. The grade's register run
   takes ``reg_clk`` at 10.0246 ns (``+reg_period_ns`` in its design
   description): twelve ``clk`` periods plus 25.0 ps, a step of 3% of
-  ``clk``, prime to 100, so it reaches all 100 (runs/18_bench_clock.rst).
+  ``clk``, prime to 100, so it reaches all 100 (runs/19_bench_clock.rst).
   The grade's reset run keeps 10.03 ns and reaches 81, as 1.0's reaches 79.
 - The register handshake's synchronizers have 167 ps less to resolve in.
   The kit gives no metastability data, so no MTBF was computed for either

@@ -15,7 +15,7 @@ clock tree again when it changes grade (the integration notes give the
 figures).
 
 Release 1.2 is signed off at commit 04853d9: ``make release`` on a clean
-checkout of that commit (runs/19_release.rst) gave ``SIGNOFF PASS`` with the
+checkout of that commit (runs/20_release.rst) gave ``SIGNOFF PASS`` with the
 release bars and planted faults for 1.0, 1.1 and the speed grade, the own
 checks 7 of 7 on each, and all three DEFs as ``releases.sha256`` names
 them.
@@ -28,7 +28,7 @@ wrong edge. The bench now draws every delay at a 1 fs precision, and every
 run reports the period it drew: 833.300 ps. Its FIGURE lines at 1.0 ns are
 as before on 1.0 and 1.1. The grade's register run takes ``reg_clk`` at
 10.0246 ns, so its requests meet ``clk`` at all 100 phases (98 at the
-default 10.03 ns). runs/18_bench_clock.rst gives the diff, the runs and the
+default 10.03 ns). runs/19_bench_clock.rst gives the diff, the runs and the
 grade's first release-bar run with the fixed bench.
 
 .. list-table::
@@ -284,7 +284,7 @@ These hold for every release unless a release is named.
   prove them on each final netlist: 1.0 in 97 s, 1.1 in 51 s on its layout
   with the hold round (runs/16_eco_hold_floor.rst), and the speed grade in 99 s on six threads, which covers all 162 points
   that its rtl check left (70 and 74 product bits of the two pipes, 9 of
-  ``fwd_x``, 9 of ``fwd_y``; runs/18_bench_clock.rst). A run of
+  ``fwd_x``, 9 of ``fwd_y``; runs/19_bench_clock.rst). A run of
   the rtl check that leaves other points would not be covered by those
   proofs.
 - **Surviving mutants.** The draws of 1.1 and of the speed grade (the same

@@ -42,4 +42,4 @@ ceiling for the block is 100,000 cells.
 
 A later build put a plain flop after each reset synchronizer. The register
 resets then no longer come through the synchronizer's asynchronous clear, and
-synthesis can turn enables into leaf clock gates (run 02).
+synthesis can turn enables into leaf clock gates (run 03).

@@ -2,7 +2,7 @@ Sign-off of the resized layout
 ==============================
 
 With leaf gates inferred the netlist fell to 51,868 cells and the die of
-runs 02 to 05 gave only 51.8% starting utilization against 54%. The core was
+runs 03 to 06 gave only 51.8% starting utilization against 54%. The core was
 shrunk to 224.5 x 149.6 um (554 rows), which the floorplan check reads as
 54.0%, and the flow was run again to GDS.
 
@@ -21,7 +21,7 @@ passed 7 of 7 items.
    :header-rows: 1
 
    * - figure
-     - run 06 (first layout)
+     - run 02 (first layout)
      - this run
    * - setup slack, worst mode and corner
      - -0.882 ns

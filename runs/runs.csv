@@ -1,9 +1,9 @@
 run,date,commit or tree state,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,note
-02_leaf_gates,2026-12-23,76e9c1a with the flow and constraints of run 02 (working tree),route,0.045,0.000,0.009,-,0,10674,"1,618 leaf gates, 52,305 cells at synthesis; port skew 121 ps and memory clock buffer slew 384 ps fail; global route overflow not kept"
-03_scan_shift,2026-12-23,4b523b4 with port buffers and the shift mode (working tree),route,0.032,0.000,-0.011,-,0,11136,"electrical and clocks pass; shift hold -11 ps at FF on scan_in into the register port, fixed in run 04 by chain 15 on reg_clk; global route overflow not kept"
-04_memory_clocks,2026-12-23,32f8f8a with the flow and constraints of runs 02 to 05 (working tree),route,0.028,0.000,0.010,0,0,10204,"memories left on the tree; slack, electrical, clocks, exceptions, sdc and constrained pass"
-05_supply_grid,2026-12-23,as run 04,route,0.028,0.000,0.010,0,0,10204,"static drop 1.60% VDD and 1.37% VSS at 119 mW against 2.4%; grid study on the earlier layout"
-06_first_signoff,2026-12-22,543cc85 with the first flow,signoff,-0.882,-1.731,-0.369,-,0,11411,"whole sign-off: 16 checks pass; crossings, electrical, slack, clocks, ir, gatesim, exceptions, sdc, structure fail"
+02_first_signoff,2026-12-22,543cc85 with the first flow,signoff,-0.882,-1.731,-0.369,-,0,11411,"whole sign-off: 16 checks pass; crossings, electrical, slack, clocks, ir, gatesim, exceptions, sdc, structure fail"
+03_leaf_gates,2026-12-23,76e9c1a with the flow and constraints of run 03 (working tree),route,0.045,0.000,0.009,-,0,10674,"1,618 leaf gates, 52,305 cells at synthesis; port skew 121 ps and memory clock buffer slew 384 ps fail; global route overflow not kept"
+04_scan_shift,2026-12-23,4b523b4 with port buffers and the shift mode (working tree),route,0.032,0.000,-0.011,-,0,11136,"electrical and clocks pass; shift hold -11 ps at FF on scan_in into the register port, fixed in run 05 by chain 15 on reg_clk; global route overflow not kept"
+05_memory_clocks,2026-12-23,32f8f8a with the flow and constraints of runs 03 to 06 (working tree),route,0.028,0.000,0.010,0,0,10204,"memories left on the tree; slack, electrical, clocks, exceptions, sdc and constrained pass"
+06_supply_grid,2026-12-23,as run 05,route,0.028,0.000,0.010,0,0,10204,"static drop 1.60% VDD and 1.37% VSS at 119 mW against 2.4%; grid study on the earlier layout"
 07_final_signoff,2026-12-23,c47b8e7,signoff,0.055,0.000,0.008,0,0,10268,"die 226.6 x 151.7 um at 54.0%; whole sign-off: 27 checks pass, crossings fails on one entry, fixed in the configuration"
 08_signoff_pass,2026-12-23,78e3e7e,signoff,0.055,0.000,0.008,0,0,10268,"SIGNOFF PASS, 28 checks; own checks pass"
 09_hold_margin,2026-12-23,c3ca484 (worktree) and 25fd781,signoff,0.047,0.000,0.013,0,0,10528,"hold repaired to 18 ps in the flow: hold +13.3 ps at FF (was +7.9), 7,762 hold buffers; whole sign-off on 25fd781 passes 28 checks, figures recorded"
@@ -16,5 +16,5 @@ run,date,commit or tree state,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,D
 16_eco_hold_floor,2026-12-24,e359892 (main tree),signoff,0.047,0.000,0.013,0,0,10541,"1.1 ECO: third round buffers the one register input under 1.0's handed-over 13.75 ps; internal hold handed over 13.6 to 14.6 ps; SIGNOFF PASS 30; DRC seed 16 checks the one changed window (3,7); DEF fb4313b49db84890"
 17_release,2026-12-24,426a8db (clean checkout),release,0.017,0.000,0.014,0,0,10559,"make release: 1.0 SIGNOFF PASS 30 and 1.1 (with the ECO's hold round) SIGNOFF PASS 31 with the release bars and their faults (10 and 9 caught); speed grade SIGNOFF OPEN on exactly its five bench rows, faults 10 of 10; own checks 7 of 7 on all three; check-release-shas passed on all three DEFs; 6,599 s; slack and area columns are the speed grade's"
 18_make_signoff,2026-12-24,426a8db (clean checkout),signoff,0.017,0.000,0.014,0,0,10559,"make signoff: 1.0 SIGNOFF PASS 29, 1.1 SIGNOFF PASS 30, speed grade SIGNOFF OPEN on exactly its five bench rows with faults 10 of 10; own checks 7 of 7 on all three; DEFs as releases.sha256; 5,248 s; slack and area columns are the speed grade's"
-18_bench_clock,2026-12-24,04853d9 (main tree),signoff,0.017,0.000,0.014,0,0,10559,"speed grade with the bench drawing clk at 833.3 ps (1 fs precision) and reg_clk at 10.0246 ns in its register run: signoff --release SIGNOFF PASS 31 with faults 10 of 10, coverage 99.85% lines, mutants 28 of 30 and 18 of 20; requests sampled at 100 of 100 clk phases; final equivalence covers the 162 random points in 99 s; 143.7 mW"
-19_release,2026-12-24,04853d9 (clean checkout),release,0.017,0.000,0.014,0,0,10559,"make release: SIGNOFF PASS with the release bars and faults for 1.0 (30 checks, 10 faults), 1.1 (31, 9) and the speed grade (31, 10); own checks 7 of 7 on all three; check-release-shas passed on all three DEFs; 9,892 s; slack and area columns are the speed grade's"
+19_bench_clock,2026-12-24,04853d9 (main tree),signoff,0.017,0.000,0.014,0,0,10559,"speed grade with the bench drawing clk at 833.3 ps (1 fs precision) and reg_clk at 10.0246 ns in its register run: signoff --release SIGNOFF PASS 31 with faults 10 of 10, coverage 99.85% lines, mutants 28 of 30 and 18 of 20; requests sampled at 100 of 100 clk phases; final equivalence covers the 162 random points in 99 s; 143.7 mW"
+20_release,2026-12-24,04853d9 (clean checkout),release,0.017,0.000,0.014,0,0,10559,"make release: SIGNOFF PASS with the release bars and faults for 1.0 (30 checks, 10 faults), 1.1 (31, 9) and the speed grade (31, 10); own checks 7 of 7 on all three; check-release-shas passed on all three DEFs; 9,892 s; slack and area columns are the speed grade's"

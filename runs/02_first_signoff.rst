@@ -25,10 +25,10 @@ Causes and fixes:
   outputs. A plain flop after each synchronizer now drives the reset tree
   (commit 76e9c1a). That removed the reset-to-output path, the 18,000
   reset crossings and, once the reset exceptions were narrowed, the block on
-  leaf clock gating (runs 02 and 01).
+  leaf clock gating (runs 03 and 01).
 - The bench judged outputs before the first reset; it now starts in reset
   (commit 334fd18).
 - The flow fixes for port buffers, slew, clock slew, port skew, shift hold,
-  exceptions and the grid are in runs 02 to 05.
+  exceptions and the grid are in runs 03 to 06.
 - The configuration gained the crossing, inserted-scan, reserved-input and
   scan-port entries.

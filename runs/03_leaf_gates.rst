@@ -52,8 +52,8 @@ the synthesis script drops it for synthesis alone, where all paths between
      - 16,836
 
 99.6% of the flops sit behind a gate after placement (13,107 of 13,165).
-The routed cell area fell from 11,136 um2 (run 03's first layout, no leaf
-gates) to 10,674 um2 here and 10,204 um2 in run 04.
+The routed cell area fell from 11,136 um2 (run 04's first layout, no leaf
+gates) to 10,674 um2 here and 10,204 um2 in run 05.
 
 The layout of this netlist (sign-off ``--only slack,electrical,clocks``)
 met every slack item, setup +45 ps at SS and hold +8.8 ps at FF in both
@@ -63,4 +63,4 @@ modes, but failed two others::
     fail slew/func/SS: 1 pins over; worst clkbuf_macro_10/Y 0.384 ns (at most 0.32)
 
 Both came from the memories' clock buffers that the flow added after the tree
-(run 04). The equivalence of the new netlist was not run here.
+(run 05). The equivalence of the new netlist was not run here.

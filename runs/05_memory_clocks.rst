@@ -10,9 +10,9 @@ The whole sign-off of the first routed layout failed slew on one clock net::
 ``_071145_`` was the clock select of that netlist, and its inputs sat on
 ``clknet_leaf_55_clk`` with the 40 ``ack_rdata`` flops and the clock pins of
 four memories. The flow held the memories' clock pins off the tree and hung
-them on it afterwards, near each memory. With leaf gates (run 02) the
+them on it afterwards, near each memory. With leaf gates (run 03) the
 ungated leaves are few and far from the memories, so the buffers went onto
-upper nets instead: in run 02 one BUFx2 of the tree drove three memory
+upper nets instead: in run 03 one BUFx2 of the tree drove three memory
 buffers 80 to 100 um away, with 248 ps of slew and 118 ps of delay, and the
 flops below it (``u_rst_sync.released_n``, ``u_seq.en_fpipe``,
 ``en_bpipe``, ``rank_was_open``) came up to 121 ps late. The memory buffer
@@ -32,7 +32,7 @@ of skew, clock wires estimated on M5).
 
    * - sign-off item
      - whole run
-     - run 02
+     - run 03
      - this run
    * - slew/func/SS
      - 21 pins, 367 ps

@@ -68,7 +68,7 @@ VSS.
 Result
 ------
 
-``--only ir`` on run 04's layout, with the new feed points in ``[power]``::
+``--only ir`` on run 05's layout, with the new feed points in ``[power]``::
 
     pass drop/VDD: 1.6046 % (at most 2.4), 11.2 mV at hold7920 (50.895, 2.97)
     pass drop/VSS: 1.3719 % (at most 2.4), 9.6 mV at clkbuf_leaf_4__014020_ (102.33, 114.48)

@@ -46,7 +46,7 @@ seen to fail on the placement of this run (five misses).
    * - item
      - whole sign-off before
      - this run
-     - run 04
+     - run 05
    * - port_buffers
      - reg_clk
      - none
@@ -69,5 +69,5 @@ seen to fail on the placement of this run (five misses).
      - +27.6 ps
 
 The functional setup miss of the whole run (``reg_rst_n`` to ``reg_err``)
-was gone here already; with the reset flop of run 02 that path no longer
+was gone here already; with the reset flop of run 03 that path no longer
 exists, and its false path was removed.

@@ -27,7 +27,7 @@ speed grade's picture is runs/layout_1200.png.
 ## Targets and results
 
 All three releases were built and judged by `make release` on a clean
-checkout of commit 04853d9 (runs/19_release.rst). Each level's figures come
+checkout of commit 04853d9 (runs/20_release.rst). Each level's figures come
 from its own sign-off and own checks in that run, unless the row names
 another source.
 
@@ -58,7 +58,7 @@ Signed off at commit 04853d9: releases 1.0, 1.1 and 1.2 each gave
 checks, 10 faults; 1.1: 31 checks, 9 faults; 1.2: 31 checks, 10 faults),
 the own checks passed 7 of 7 on each, and all three DEFs matched
 `releases.sha256`. The speed grade's bench now draws `clk` at exactly
-833.3 ps (runs/18_bench_clock.rst).
+833.3 ps (runs/19_bench_clock.rst).
 
 Open:
 - **1.1 DRC window (0,12)**, on the west edge, is never drawn by sign-off's
