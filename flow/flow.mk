@@ -41,7 +41,7 @@ SYNTH_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
     $(if $(SYNTH_EFFORT),SYNTH_EFFORT=$(SYNTH_EFFORT))
 
 # The platform sets its own list, so ours goes on the command line
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4* DFFL* DHL* DLL*
+FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
@@ -49,7 +49,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # scripts of each stage, so that a change redoes that stage and the later ones
-FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,scan_swap.tcl floorplan_post_1200.tcl pins.tcl pins_1200.tcl floorplan.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,scan_swap.tcl floorplan_post_1200.tcl pins.tcl pins_1200.tcl pins_compact.tcl \
+    floorplan.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl port_buffers.tcl place_report.tcl)
 CTS_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,cts_pre.tcl cts_post.tcl modes.tcl) $(FUNC_SDC) $(SHIFT_SDC)
 ROUTE_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,modes.tcl route_report.tcl) $(FUNC_SDC) $(SHIFT_SDC)
@@ -98,7 +99,7 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth.sha
 synth: $(SYNTH_DIR)/$(TOP).v
 
 # floorplan: netlist into the stock flow, then floorplan, macros, taps and grid
-$(eval $(call stamp_rule,floorplan,$(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(FLOW_CONFIG_FILES) $(FLOORPLAN_SCRIPTS),floorplan))
+$(eval $(call stamp_rule,floorplan,$(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(FLOW_CONFIG_FILES) $(FLOORPLAN_SCRIPTS),floorplan $(FLOW_DONT_USE)))
 
 $(RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS)
@@ -161,12 +162,14 @@ gds: $(RESULTS)/6_final.gds check-power-sources
 check-power-sources: $(RESULTS)/2_floorplan.odb
 	python3 $(PROJECT_DIR)/scripts/power_sources_match.py $(RESULTS)/power_sources.toml $(PROJECT_DIR)/$(SIGNOFF_CONFIG)
 
-# floorplan and scan targets of both databases
+# Floorplan and scan targets of both databases. Each level's starting
+# utilization is its own: 54% for 1.0 and the levels that keep its outline.
+STARTING_UTILIZATION ?= 54
 check_floorplan = \
     env CHECK_STAGE=floorplan CHECK_DB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG="$(FLOW_CONFIG_FILES)" \
-        $(call pnr_run,$(PROJECT_DIR)/scripts/check_floorplan.tcl) && \
+        STARTING_UTILIZATION=$(STARTING_UTILIZATION) $(call pnr_run,$(PROJECT_DIR)/scripts/check_floorplan.tcl) && \
     env CHECK_STAGE=place CHECK_DB=$(RESULTS)/3_place.odb FLOW_CONFIG="$(FLOW_CONFIG_FILES)" \
-        $(call pnr_run,$(PROJECT_DIR)/scripts/check_floorplan.tcl)
+        STARTING_UTILIZATION=$(STARTING_UTILIZATION) $(call pnr_run,$(PROJECT_DIR)/scripts/check_floorplan.tcl)
 
 # CI: through placement, then the floorplan and scan targets
 check-floorplan: $(RESULTS)/3_place.odb

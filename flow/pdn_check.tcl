@@ -21,11 +21,13 @@ set pad 16.0
 set middle [expr {($bottom + $top) / 2.0}]
 set rows [list [expr {$middle - $pitch}] $middle [expr {$middle + $pitch}]]
 set step 3.2
+
+# As many columns as fit with their pads inside the core, centred on it
 set columns {}
 set centre [expr {($left + $right) / 2.0}]
-set reach [expr {int(floor(($right - $left) / 2.0 / $pitch))}]
-for {set column -$reach} {$column <= $reach} {incr column} {
-    lappend columns [expr {$centre + $column * $pitch}]
+set count [expr {int(floor(($right - $left - $pad) / $pitch)) + 1}]
+for {set column 0} {$column < $count} {incr column} {
+    lappend columns [expr {$centre + ($column - ($count - 1) / 2.0) * $pitch}]
 }
 
 # M9 strap centres of each net

@@ -112,6 +112,60 @@ if {[llength $late] > $late_size} {
     error "scan_stitch: [llength $late] register port flops do not fit on one chain of $late_size"
 }
 
+# With SCAN_ORDER = gate, each sweep walks the flops of one clock gate in a
+# run before the next. A hop between two gates' flops crosses two branches
+# of the tree, and in the 1.0 layout such hops held 98% of the hold buffers
+# on scan paths. A gate's flops split into runs where they lie more than
+# 10 um apart in x, and the runs go west to east by their first flop.
+set by_gate [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "gate"}]
+set ::scan_run_gap [expr {10 * [$block getDbUnitsPerMicron]}]
+
+proc clock_driver {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return none
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set master [[$iterm getInst] getMaster]
+            if {[string match "ICG*" [$master getName]]} {
+                return [[$iterm getInst] getName]
+            }
+        }
+    }
+    return free
+}
+
+proc gate_runs {part} {
+    set groups [dict create]
+    foreach entry $part {
+        set gate [clock_driver [lindex $entry 0]]
+        if {$gate eq "free"} {
+            set gate "free [lindex $entry 1] [[lindex $entry 0] getName]"
+        }
+        dict lappend groups $gate $entry
+    }
+    set runs {}
+    dict for {gate members} $groups {
+        set run {}
+        foreach entry [lsort -integer -index 1 $members] {
+            if {[llength $run] && [lindex $entry 1] - [lindex $run end 1] > $::scan_run_gap} {
+                lappend runs $run
+                set run {}
+            }
+            lappend run $entry
+        }
+        lappend runs $run
+    }
+    set ordered {}
+    foreach run [lsort -command {apply {{a b} {
+        expr {[lindex $a 0 1] - [lindex $b 0 1]}
+    }}} $runs] {
+        lappend ordered {*}$run
+    }
+    return $ordered
+}
+
 # Sixteen horizontal bands of the core flops, each walked as one chain in
 # three sweeps (west to east, back, and west to east again), so that lengths
 # differ by one flop at most with the register port's flops counted in
@@ -132,7 +186,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set size [llength $band]
     for {set sweep 0} {$sweep < $sweeps} {incr sweep} {
         set part [lrange $band [expr {$sweep * $size / $sweeps}] [expr {($sweep + 1) * $size / $sweeps - 1}]]
-        set part [lsort -integer -index 1 $part]
+        if {$by_gate} {
+            set part [gate_runs $part]
+        } else {
+            set part [lsort -integer -index 1 $part]
+        }
         if {$sweep % 2} {
             set part [lreverse $part]
         }

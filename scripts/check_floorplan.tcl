@@ -1,7 +1,8 @@
 # Floorplan and scan targets on a floorplan or placed database
 
-# CHECK_DB, CHECK_STAGE (floorplan or place) and FLOW_CONFIG (the settings
-# files) come from make.
+# CHECK_DB, CHECK_STAGE (floorplan or place), FLOW_CONFIG (the settings
+# files) and STARTING_UTILIZATION (the level's target, in percent) come from
+# make.
 # Every miss is listed, and any miss fails.
 set stage $::env(CHECK_STAGE)
 read_db $::env(CHECK_DB)
@@ -66,8 +67,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / ($width * $height)}]
 puts [format "check: core %.3f x %.3f um, utilization %.1f%%" $width $height $utilization]
-if {$stage eq "floorplan" && abs($utilization - 54.0) > 2.0} {
-    miss [format "starting utilization %.1f%%, not 54%% within 2 points" $utilization]
+set wanted $::env(STARTING_UTILIZATION)
+if {$stage eq "floorplan" && abs($utilization - $wanted) > 2.0} {
+    miss [format "starting utilization %.1f%%, not %g%% within 2 points" $utilization $wanted]
 }
 
 # macros: place, orientation and channels
