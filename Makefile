@@ -16,6 +16,7 @@ include tools/equivalence_final.mk
 -include scripts/checks.mk
 include eco/eco.mk
 include grade1200/grade.mk
+include compact/compact.mk
 
 .PHONY: check-g1200-function prove-survivor-9 prove-survivor-9-eco prove-survivor-99 check-eco-function bench check-function prove-survivor-94 prove-mb-count-wrap placed early ci views check-views-only signoff release
 
@@ -74,24 +75,32 @@ placed: $(PLACED_VIEWS)
 early: $(PLACED_DIR)/$(TOP).def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $< --out $(SIGNOFF_OUT)/early
 
-# Continuous integration, quickest first: synthesis and placement with the
-# floorplan and scan targets, equivalence, the early sign-off, then the
-# function checks with mutants and coverage, the proof on mutant 94, the
-# proof of MB_COUNT's wrap, the 1.1 bench and the proof on its mutant 99
-# on the patched RTL, and the speed grade's flow through placement, its
-# equivalence, early sign-off and bench
+# Continuous integration. The three layouts' flows through placement, each
+# with its floorplan and scan targets, its equivalence and its early
+# sign-off, run side by side with the function checks: the bench with
+# mutants and coverage, the proofs on mutant 94 and MB_COUNT's wrap, the 1.1
+# bench and the proof on its mutant 99, and the speed grade's bench.
+.PHONY: ci-base ci-g1200 ci-function
 ci:
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory -j 4 ci-base ci-g1200 compact-ci ci-function
+
+ci-base:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
+
+ci-g1200:
+	$(MAKE) --no-print-directory g1200-ci-flow
+	$(MAKE) --no-print-directory g1200-equivalence
+	$(MAKE) --no-print-directory g1200-early
+
+ci-function:
 	$(MAKE) --no-print-directory check-function
 	$(MAKE) --no-print-directory prove-survivor-94
 	$(MAKE) --no-print-directory prove-mb-count-wrap
 	$(MAKE) --no-print-directory check-eco-function
 	$(MAKE) --no-print-directory prove-survivor-99
-	$(MAKE) --no-print-directory g1200-ci-flow
-	$(MAKE) --no-print-directory g1200-equivalence
-	$(MAKE) --no-print-directory g1200-early
 	$(MAKE) --no-print-directory check-g1200-function
 
 # the speed grade's bench, on 1.1's RTL with its clock at 833.3 ps
@@ -184,10 +193,11 @@ check-views-only:
 	$(check_views)
 
 # Whole sign-off from a clean checkout: the layouts and views of 1.0, the
-# ECO on 1.0's routed database and the speed grade, then each level's
-# sign-off and own checks. The sign-offs run one at a time, and the own
-# checks of each level run beside the next level's sign-off.
-SIGNOFF_LEVELS := base eco g1200
+# ECO on 1.0's routed database, the speed grade and the compact derivative,
+# then each level's sign-off and own checks. The sign-offs run one at a
+# time, and the own checks of each level run beside the next level's
+# sign-off.
+SIGNOFF_LEVELS := base eco g1200 compact
 G1200_CHECK_VARS = FINAL_DIR=$(G1200_BUILD)/flow/results/asap7/tavistock/base FINAL_NAME=6_final \
     CHECKS_DIR=$(G1200_BUILD)/checks CHECKS_SRC=$(ECO_SRC) $(G1200_CHECK_TIMING)
 
@@ -203,10 +213,10 @@ layout-g1200:
 	$(MAKE) --no-print-directory g1200-gds
 	$(MAKE) --no-print-directory g1200-views
 
-# the two layouts side by side, each at NUM_CORES
+# the three layouts side by side, each at NUM_CORES
 layouts:
 	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory -j 2 layout-base layout-g1200
+	$(MAKE) --no-print-directory -j 3 layout-base layout-g1200 layout-compact
 
 signoff-base:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
@@ -214,6 +224,8 @@ signoff-eco: signoff-base
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
 signoff-g1200: signoff-eco
 	signoff run $(G1200_CONFIG) -j $(SIGNOFF_CORES)
+signoff-compact: signoff-g1200
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES)
 
 checks-base:
 	$(MAKE) --no-print-directory own-checks
@@ -221,9 +233,11 @@ checks-eco: checks-base
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 checks-g1200: checks-eco
 	$(MAKE) --no-print-directory own-checks $(G1200_CHECK_VARS)
+checks-compact: checks-g1200
+	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECK_VARS)
 
 signoff: layouts
-	$(MAKE) --no-print-directory -j 2 signoff-g1200 checks-g1200
+	$(MAKE) --no-print-directory -j 2 signoff-compact checks-compact
 
 # the speed grade alone, once its layout is built
 g1200-signoff: layout-g1200
@@ -234,9 +248,10 @@ g1200-own-checks:
 	$(MAKE) --no-print-directory own-checks $(G1200_CHECK_VARS)
 
 # The release bars: each level's whole sign-off with its planted faults and
-# no open item, which repeats every check of the plain sign-off. Two levels
-# run side by side, each on half the sign-off cores, with the own checks
-# beside them.
+# no open item, which repeats every check of the plain sign-off. Two lanes
+# run side by side, 1.0 then 1.1 in one and the speed grade then the compact
+# derivative in the other, each on half the sign-off cores, with the own
+# checks of every level beside them.
 RELEASE_CORES ?= 7
 release-base:
 	signoff run $(SIGNOFF_CONFIG) -j $(RELEASE_CORES) --release --out $(SIGNOFF_OUT)/release
@@ -245,16 +260,19 @@ release-g1200:
 	signoff run $(G1200_CONFIG) -j $(RELEASE_CORES) --release --out $(SIGNOFF_OUT)/g1200_release
 release-eco: release-base
 	signoff run $(ECO_CONFIG) -j $(RELEASE_CORES) --release --out $(SIGNOFF_OUT)/eco1_release
+release-compact: release-g1200
+	signoff run $(COMPACT_CONFIG) -j $(RELEASE_CORES) --release --out $(SIGNOFF_OUT)/compact_release
 
-# The released layouts: 1.0, the 1.1 ECO and the speed grade must each
-# rebuild to the DEF that its release names (releases.sha256)
+# The released layouts: 1.0, the 1.1 ECO, the speed grade and the compact
+# derivative must each rebuild to the DEF that its release names
+# (releases.sha256)
 RELEASE_SHAS ?= $(PROJECT_DIR)/releases.sha256
 .PHONY: check-release-shas
 check-release-shas:
 	cd $(PROJECT_DIR) && sha256sum --strict -c $(RELEASE_SHAS)
 
 release: layouts
-	$(MAKE) --no-print-directory -j 3 release-eco release-g1200 checks-g1200
+	$(MAKE) --no-print-directory -j 3 release-eco release-compact checks-compact
 	$(MAKE) --no-print-directory check-release-shas
 
 # Late paths by unit and register word on one database at the slow corner:
@@ -266,3 +284,19 @@ path-classes:
 	    CLASSES_CLOCKED=$(CLASSES_CLOCKED) CLASSES_OUT=$(CLASSES_OUT) CLASSES_SLACK=$(CLASSES_SLACK) \
 	    CLASSES_LIBS="$(call views_libs,SS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call pnr_run,$(PROJECT_DIR)/scripts/path_classes.tcl)
+
+# Read wires of the window macros on a routed database:
+#   make read-wires READ_DB=...
+.PHONY: read-wires
+read-wires:
+	env READ_DB=$(READ_DB) $(call pnr_run,$(PROJECT_DIR)/scripts/read_wires.tcl)
+
+# Cell area by class and the causes of the hold buffers of a final layout:
+#   make area-classes AREA_NETLIST=... AREA_DEF=... AREA_OUT=...
+AREA_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+.PHONY: area-classes
+area-classes:
+	python3 $(PROJECT_DIR)/scripts/area_classes.py --netlist $(AREA_NETLIST) --def $(AREA_DEF) \
+	    --lef $(AREA_LEFS) --top $(TOP) --json $(AREA_OUT).json > $(AREA_OUT).txt
+	cat $(AREA_OUT).txt
