@@ -49,6 +49,31 @@ tavistock_1200,synth_cells,53128
 tavistock_1200,throughput_budget_ratio,0.890625
 tavistock_1200,timed_endpoints,57900
 tavistock_1200,wire_length_um,455616
+tavistock_compact,bench_cycles_per_mb,114
+tavistock_compact,bench_halfrate_cycles_per_mb,183.92
+tavistock_compact,bench_idle_end_ns,7237.5
+tavistock_compact,bench_idle_start_ns,2237.5
+tavistock_compact,bench_lanes,8
+tavistock_compact,bench_latency_cycles,146
+tavistock_compact,bench_quarter_end_ns,8762.5
+tavistock_compact,bench_quarter_start_ns,3642.5
+tavistock_compact,bench_workload_end_ns,28840.5
+tavistock_compact,bench_workload_start_ns,15160.5
+tavistock_compact,cell_area_um2,10315.6
+tavistock_compact,core_area_um2,26724.8
+tavistock_compact,die_area_um2,27450.6
+tavistock_compact,excepted_endpoints,666
+tavistock_compact,exceptions,15
+tavistock_compact,hold_slack_ns,0.013698
+tavistock_compact,latency_budget_ratio,0.9125
+tavistock_compact,max_delays_ns,1
+tavistock_compact,period_ns,1
+tavistock_compact,power_mw,119.375
+tavistock_compact,setup_slack_ns,0.045263
+tavistock_compact,synth_cells,51928
+tavistock_compact,throughput_budget_ratio,0.890625
+tavistock_compact,timed_endpoints,57900
+tavistock_compact,wire_length_um,426867
 tavistock_eco1,bench_cycles_per_mb,114
 tavistock_eco1,bench_halfrate_cycles_per_mb,183.92
 tavistock_eco1,bench_idle_end_ns,7237.5
