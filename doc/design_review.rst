@@ -400,3 +400,141 @@ The reviewers also raised these, with no failing case:
   Both count cycles on a netlist without delays, so the period does not
   change what they judge.
 - Scan capture at speed is timed in neither grade, as for 1.0.
+
+Compact derivative 1.3
+----------------------
+
+The derivative's floorplan plan (the specification, section Compact
+derivative 1.3) was read before its first layout by two readers who had no
+part in it, given only the requirements and the plan. Rows 40 to 45 come
+from the work order, rows 46 to 53 from the readers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 40
+     - The floorplan check held every level to 54% starting utilization.
+       The derivative's 1.1 scan netlist fills 67.9% of its core, and 54%
+       would need a core of 33,593 um2, so the 20% smaller die and 54%
+       can't both hold.
+     - high
+     - The check takes its target per level (``STARTING_UTILIZATION``):
+       68% for the derivative, 54% for 1.0, 1.1 and 1.2, each within 2
+       points.
+     - the floorplan check on every level (``make check-floorplan``,
+       ``g1200-check-floorplan``, ``compact-check-floorplan``)
+   * - 41
+     - A four-level release adds a layout and about 95 minutes of release
+       bars to the 165 minutes of the last release run.
+     - medium
+     - The layouts run side by side, and the release bars run in two lanes
+       (1.0 then 1.1, the grade then the derivative) beside the own checks.
+     - the four-level release run
+   * - 42
+     - A die goal that is missed would leave the derivative open at
+       release.
+     - medium
+     - The derivative's die is 27,451 um2 against 27,500, and sign-off's
+       goals check judges it.
+     - the release run (``goals``)
+   * - 43
+     - A smaller die has fewer DRC windows (21 x 14 = 294) and sign-off
+       draws at least 59 of them a run, so 1.2's share (65%) needs several
+       seeds, and the new pins sit on edge windows that 1.2's draws often
+       missed.
+     - medium
+     - Seeds are drawn until the windows covered reach 65% of 294, the
+       pin and port-buffer windows among them.
+     - ``scripts/drc_windows.py`` over the seeds' runs
+   * - 44
+     - A fourth level's flow in CI, one after another, would take CI past
+       its 20-minute aim.
+     - medium
+     - CI runs the three layouts' flows and the function checks as four
+       lanes side by side. On a clean clone of commit 3e5dd92 with an empty
+       HOME it passed in 383 s.
+     - CI's log
+   * - 45
+     - A centred five-column bump pattern on the 200.8 um core puts its
+       outer pads off the die.
+     - high
+     - The grid step fits as many 50 um columns as the core holds with
+       every 16 um pad inside it: five on 1.0 (as before), four here, 12
+       bumps in all. It stops if a pad has no M9 strap of its own net.
+     - the grid step's pad list (``power_sources.toml``, checked against
+       the sign-off configuration by ``make compact-gds``)
+   * - 46
+     - Scaled from 1.0, 52 of the 82 east pins would face ``u_anchor_0``'s
+       M1 to M4 obstruction across 1.08 um.
+     - high
+     - The east pins lie from y = 30 to 48 um, below the anchor's
+       keep-out, in 1.0's order.
+     - sign-off ``frozen`` (pin order), the floorplan check (pin sides),
+       0 router violations
+   * - 47
+     - Scaled from 1.0, about a dozen register pins would sit over the last
+       forward window, not between the windows and the anchors.
+     - low
+     - The register pins lie from x = 121 to 150 um, between the two
+       keep-outs.
+     - sign-off ``frozen`` (pin order), the floorplan check
+   * - 48
+     - The plan's read wires under 60 um were unproven: each pipe reads
+       both polarities of its row, 44 um apart, and the placer need not
+       keep a pipe inside its band.
+     - medium
+     - None in the floorplan. Measured on the routed layouts
+       (``make read-wires``), the longest read net is 92.3 um on the
+       derivative and 85.5 um on 1.0 (85.5 um contradicts 1.0's own plan
+       figure). Every read path meets timing at SS with the macros'
+       typical views derated.
+     - ``make read-wires``, sign-off ``slack``
+   * - 49
+     - The clock's insertion delay and the port registers' skew were
+       assumed from 1.0, though ``u_anchor_0``'s clock pin is about 250 um
+       from ``clk``.
+     - low
+     - The integration notes give the derivative's own latency from its
+       views.
+     - sign-off ``clocks``, ``make compact-views`` figures
+   * - 50
+     - The drop estimate scaled 1.1's figures by bumps per rail, but 1.1's
+       rails do not follow that rule, and the outer columns stand 25 um
+       from the core's edges. A sheet model read up to 2.8% on VDD.
+     - high
+     - The grid was frozen only after sign-off's drop on the first routed
+       layout: 1.63% on VDD and 1.64% on VSS at the measured load, against
+       2.4%. The fall-backs (shifting the pattern or swapping its nets)
+       were not needed.
+     - sign-off ``ir``
+   * - 51
+     - A target density of 0.70 leaves little room in the bins where the
+       tree and hold buffers land after placement.
+     - medium
+     - Kept. Global route ended with no overflow after seven extra
+       iterations, and the router left no violation.
+     - global-route overflow, router violations
+   * - 52
+     - Delay cells freed for hold repair could slow paths at SS and raise
+       the share of sub-x1 cells.
+     - medium
+     - Tried and dropped: with the delay cells, repair put 6,150 hold
+       buffers in after the tree but left ``test_mode`` without its own
+       port buffer and the register port's clock-gate enable 29 ps late at
+       SS. The chains are ordered by clock gate instead, and the library
+       list is 1.0's.
+     - the trial's log (run record), ``make check-slvt``
+   * - 53
+     - The plan named no sign-off configuration, DRC, views or release for
+       the level.
+     - medium
+     - The derivative has its own sign-off configuration with planted
+       faults, views, own checks and a release target.
+     - ``make compact-signoff``, ``make release``
+

@@ -599,3 +599,180 @@ the grade's constraints assume; each run prints the period it drew. The
 grade's register run takes ``reg_clk`` at 10.0246 ns, twelve ``clk`` periods
 plus 25 ps, so that its requests meet ``clk`` at every one of its 100
 phases.
+
+Compact derivative 1.3
+----------------------
+
+A chip that takes the block at 1.0 GHz pays for every square micron of its
+outline. The compact derivative (level ``tavistock_compact``) is 1.1's
+function, ports, registers and cycles with ``clk`` at 1.0 GHz, laid out anew
+from synthesis in a die at least 20% smaller than 1.0's 34,390 um2. 1.0,
+1.1 and 1.2 keep their own layouts.
+
+Outline
+~~~~~~~
+
+The die stays 1.5:1 with its long edges north and south, and keeps 1.0's
+four rows of margin (1.08 um) between die and core. The largest such die
+under 27,500 um2 on the site (0.054 um) and row (0.27 um) grid has 493 rows
+and 3,718 sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - compact
+   * - die
+     - 226.638 x 151.74 um, 34,390 um2
+     - 202.932 x 135.27 um, 27,451 um2 (20.2% less)
+   * - core
+     - 224.478 x 149.58 um, 33,578 um2
+     - 200.772 x 133.11 um, 26,725 um2
+   * - core aspect
+     - 1.501
+     - 1.508
+   * - starting utilization (scan netlist, taps, macros)
+     - 54% (18,140 um2)
+     - about 68%
+   * - band between the window rows
+     - 65.6 um
+     - 49.1 um
+
+One more row (494) with 1.5 times its height in sites gives 27,556 um2,
+over the goal. The floorplan check takes its utilization target per level
+(``STARTING_UTILIZATION``): 68% plus or minus 2 points here, 54% for 1.0,
+1.1 and 1.2.
+
+Macros
+~~~~~~
+
+The macros keep 1.0's arrangement, scaled to the new core in x by the same
+formula as 1.0 (positions of a planned 216 um core, channels unscaled), so
+the data flow and the reasons of the 1.0 floorplan still hold. Positions
+are of the lower-left corner, in die coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place (um)
+     - orientation
+   * - forward windows p0 even, p0 odd, p1 even, p1 odd
+     - x = 28.97, 55.69, 73.41, 100.13, on the north edge (y = 92.19)
+     - MY, R0, MY, R0
+   * - backward windows, the same order
+     - the same x, on the south edge (y = 1.08)
+     - R180, MX, R180, MX
+   * - ``u_anchor_1``, ``u_anchor_0``
+     - x = 158.41 and 185.13, against the north edge (y = 50.19)
+     - MY, R0
+   * - ``u_src``
+     - x = 140.51, on the south edge
+     - R0
+
+Each window pair faces a 10 um channel and the pairs stand back to back
+1 um apart, as in 1.0. Each pipe sits in the band directly inside the row
+it reads, so the read wires from a window's pins to its pipe's slot
+registers stay under 60 um, as in 1.0 (the band is 49 um high, and the pins
+face the channels that open into it). The alignment muxes of each pipe read
+both polarities of its row, whose channels stand 44 um apart, so the
+longest read wire is measured on the routed layout. The scorer sits east of the pipes between the
+anchors and ``u_src``, whose pins face west toward it. The anchors' shared
+channel opens south into the scorer's area. Every macro keeps its 1 um hard
+keep-out.
+
+Pins
+~~~~
+
+Every signal pin keeps its edge, its layer and its order along the edge
+from 1.0's final layout, so the derivative's pin order is 1.0's. Its place
+along the edge is scaled from 1.0's core to the new one and put on the
+track grid at least two tracks (0.096 um) from its neighbour
+(``scripts/copy_pins.py --die``, which writes ``flow/pins_compact.tcl``).
+The west edge holds 606 pins in 116.6 um, and ``clk`` lands at y = 70.19 um
+(the core's middle is 67.64 um).
+
+Two edges are given a band of their own, because plain scaling would put
+pins against a macro. ``u_anchor_0`` stands on the east edge from y = 50.19
+um up, and scaled, 52 of the 82 east pins would face its M1 to M4
+obstruction across 1.08 um. The ``res_`` and ``scan_out`` pins therefore
+lie from y = 30 to 48 um, below its keep-out, where the result queue and
+its port buffers have free rows. The 86 register pins on the north edge lie
+from x = 121 to 150 um, between the keep-outs of the last forward window
+(117.85 um) and ``u_anchor_1`` (157.41 um).
+
+Grid and bumps
+~~~~~~~~~~~~~~
+
+The grid is 1.0's: the straps have fixed pitches, so only their count
+changes. The bumps keep the 50 um checkerboard and their 16 um pads, and
+the grid step fits as many columns as the core holds with every pad inside
+it, centred. 1.0's 224.5 um core holds five columns. The new core (200.8
+um) holds four (5 x 50 um plus a pad would need 216 um), so a centred
+five-column pattern would put its outer pads off the die. The 12 bumps
+stand at x = 26.47, 76.47, 126.47 and 176.47 um and y = 17.64, 67.64 and
+117.64 um: six for VDD and six for VSS, against 1.0's eight and seven. The
+grid step stops if a pad has no M9 strap of its own net under it.
+
+At the same load a static drop scales with the current each bump carries.
+1.1 measured 1.57% on VDD and 1.20% on VSS at 119.1 mW with fifteen bumps,
+so the same load through twelve gives about 1.57 x 8/6 = 2.09% on VDD and
+1.20 x 7/6 = 1.40% on VSS, against the specification's 2.4% at the
+measured load. The shorter distances of the smaller die are not counted,
+since the drop sits mostly under the pads. The grid is frozen only once
+sign-off's drop on the first routed layout is below 2.4%.
+
+That estimate is weak in two ways. 1.1's rails do not follow it (VSS, with
+fewer bumps, dropped less than VDD), and the outer columns stand 25.4 um
+from the core's east and west edges against 12 um in 1.0, so the corners
+are farther from a bump of each net. If the first layout misses, the
+pattern can shift by up to 17 um in x and 9 um in y and its checkerboard
+can swap nets, so that VDD bumps stand over the anchors and the scorer,
+which draw the most current; more bumps do not fit.
+
+Clock
+~~~~~
+
+``clk`` enters on the west edge at mid-height as in 1.0, and the root clock
+gates stand in a column beside the pin (``flow/cts_pre.tcl`` finds them by
+query). The tree builder balances the gated subtrees, the free registers
+and the macros' clock pins on one tree, with clock wires estimated on M5.
+The register clock has its own tree behind the clock select, as in 1.0,
+with ``reg_clk`` on the north edge among the register pins. The die is 24 um
+narrower, but ``u_anchor_0``'s clock pin still lies about 250 um (Manhattan)
+from ``clk``, so the insertion delay and the port registers' skew are taken
+from the tree's reports and sign-off, not assumed.
+
+Placement density and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The free rows are the core less the macros (8,661 um2) and their keep-out
+rings (about 1,300 um2), about 16,760 um2. 1.0's scan netlist and taps
+(9,479 um2; 1.1 adds 18 flops and about 70 cells) cover 57% of them. In
+1.0 the cell area grew by 11% from the scan netlist to the routed layout,
+the tree and the 7,762 hold buffers included, which here gives about 63% of
+the free rows. The placer spreads the scan netlist to a target density of
+0.70, so that the growth after placement lands in bins that still have room.
+Global-route overflow and the legalizer's moves after hold repair show
+whether it does.
+
+Most hold buffers of 1.0 and 1.1 sit on scan hops (a flop's output to the
+next flop's scan input), which the flow times in both modes and repairs to
+an 18 ps margin at the fast corner. Read from 1.1's final netlist
+(``scripts/area_classes.py``), 5,738 of its 8,626 hold buffers are on such
+hops, and 98% of those on hops between flops of different leaf clock nets.
+A hop under one leaf net almost never needs one (0.017 buffers a hop), so
+the cause is the skew between two branches of the tree, not the scan
+input's hold time. The chains are stitched by place before the tree is
+built, and 53% of 1.1's hops cross from one clock gate's flops to
+another's. The derivative's stitcher (``SCAN_ORDER = gate``) walks each
+gate's flops in a run within each sweep, which keeps the chains' bands,
+lengths and order of sweeps. It keeps the 18 ps margin, and the internal
+hold handed over at FF must stay at least 1.0's +13.8 ps.
+
+Freeing the kit's delay cells (``HB1xp67`` to ``HB4xp67``) for hold repair
+was tried first. It cut the buffers after the tree from 7,406 to 6,150 in
+the same die, but left ``test_mode`` without a port buffer of its own and
+the register port's clock-gate enable 29 ps late at SS, so the library list
+stays 1.0's.
