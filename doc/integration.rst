@@ -56,6 +56,27 @@ draws 143.7 mW in sign-off's power (the macros' allowances scaled to
 on VDD and 1.75% (12.2 mV) on VSS, under the specification's 2.4% on 1.0's
 grid.
 
+The compact derivative (release 1.3) is 1.1's function at 1.0 GHz laid
+out anew in a smaller die, and ``make compact-views`` builds its views into
+``build/compact/views/``. Its abstract is 202.932 x 135.270 um (27,450.6
+um2, 20.2% less than 1.0's), with the core 1.080 um inside it (493 rows of
+3,718 sites). Its ports and each edge's pin order are 1.0's, on the same
+edges and layers, so a chip keeps its nets to the block in the same order,
+but the pins stand at new places: the 606 west pins from y = 16.524 to
+133.164 um, the 82 east pins (``res_``, ``scan_out``) from y = 30.012 to
+47.964 um, and the 86 register pins on the north edge from x = 121.020 to
+149.964 um. Its supplies are M9 straps at 1.0's pitch, fed in sign-off
+from twelve bumps in a 4 by 3 checkerboard at 50 um (x = 26.47 to 176.47
+um, y = 17.64 to 117.64 um), which the top's bump plan must match. On its
+views ``clk`` arrives 339.8, 239.7 and 183.7 ps after the pin at SS, TT
+and FF (skew 39.3, 29.7 and 27.0 ps), close to 1.0's 342.6, 242.1 and
+185.7 ps, and ``reg_clk`` 191.4, 130.8 and 96.6 ps. The worst setup
+slack inside the block is +41.1 ps at SS and the worst hold slack at FF
++14.2 ps in both modes (a scan hop into ``u_fpipe.u_horizontal.saved[83]``),
+which is the internal hold margin it hands over. Its sign-off draws
+119.4 mW with 1.63% of static drop on VDD and 1.64% on VSS
+(runs/21_compact_layout.rst).
+
 Outline and pins
 ----------------
 
