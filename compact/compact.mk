@@ -45,3 +45,17 @@ compact-ci:
 	$(MAKE) --no-print-directory compact-ci-flow
 	$(MAKE) --no-print-directory compact-equivalence
 	$(MAKE) --no-print-directory compact-early
+
+# The flow's DRC deck on the pin windows of the west edge that sign-off's
+# sampled drc did not draw on the derivative, each against two neighbours
+# that passing runs checked
+COMPACT_FINAL := $(COMPACT_BUILD)/flow/final
+COMPACT_UNDRAWN := 0,12:0,11:0,10 0,1:0,2:0,3
+.PHONY: check-compact-undrawn-windows
+check-compact-undrawn-windows:
+	@for entry in $(COMPACT_UNDRAWN); do \
+	    set -- $$(echo $$entry | tr ':' ' '); \
+	    $(PYTHON_EXE) $(PROJECT_DIR)/scripts/drc_window.py --gds $(COMPACT_FINAL)/$(TOP).gds \
+	        --deck $(PLATFORM_DIR)/drc/asap7.lydrc --die 202.932 135.27 --window $$1 --reference $$2 $$3 \
+	        --out $(COMPACT_BUILD)/drc_window/$$(echo $$1 | tr ',' '_') || exit 1; \
+	done
