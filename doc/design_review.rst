@@ -421,7 +421,7 @@ from the work order, rows 46 to 53 from the readers.
    * - 40
      - The floorplan check held every level to 54% starting utilization.
        The derivative's 1.1 scan netlist fills 67.9% of its core, and 54%
-       would need a core of 33,593 um2, so the 20% smaller die and 54%
+       would need a core of 33,581 um2, so the 20% smaller die and 54%
        can't both hold.
      - high
      - The check takes its target per level (``STARTING_UTILIZATION``):
@@ -470,8 +470,9 @@ from the work order, rows 46 to 53 from the readers.
      - the grid step's pad list (``power_sources.toml``, checked against
        the sign-off configuration by ``make compact-gds``)
    * - 46
-     - Scaled from 1.0, 52 of the 82 east pins would face ``u_anchor_0``'s
-       M1 to M4 obstruction across 1.08 um.
+     - Scaled from 1.0, 18 of the 82 east pins (28 counting its keep-out)
+       would face ``u_anchor_0``'s M1 to M4 obstruction across 1.08 um,
+       with their port buffers' rows behind it.
      - high
      - The east pins lie from y = 30 to 48 um, below the anchor's
        keep-out, in 1.0's order.
@@ -506,7 +507,8 @@ from the work order, rows 46 to 53 from the readers.
    * - 50
      - The drop estimate scaled 1.1's figures by bumps per rail, but 1.1's
        rails do not follow that rule, and the outer columns stand 25 um
-       from the core's edges. A sheet model read up to 2.8% on VDD.
+       from the core's edges. A reader's sheet model gave up to 2.8% on
+       VDD.
      - high
      - The grid was frozen only after sign-off's drop on the first routed
        layout: 1.63% on VDD and 1.64% on VSS at the measured load, against
@@ -517,14 +519,15 @@ from the work order, rows 46 to 53 from the readers.
      - A target density of 0.70 leaves little room in the bins where the
        tree and hold buffers land after placement.
      - medium
-     - Kept. Global route ended with no overflow after seven extra
-       iterations, and the router left no violation.
+     - Kept. Global route ended after eight extra iterations with three
+       gcell edges over their derated capacity and none short of tracks,
+       and the router left no violation.
      - global-route overflow, router violations
    * - 52
      - Delay cells freed for hold repair could slow paths at SS and raise
        the share of sub-x1 cells.
      - medium
-     - Tried and dropped: with the delay cells, repair put 6,150 hold
+     - Tried and dropped: with the delay cells, repair put 6,151 hold
        buffers in after the tree but left ``test_mode`` without its own
        port buffer and the register port's clock-gate enable 29 ps late at
        SS. The chains are ordered by clock gate instead, and the library

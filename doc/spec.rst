@@ -627,7 +627,7 @@ and 3,718 sites:
      - 226.638 x 151.74 um, 34,390 um2
      - 202.932 x 135.27 um, 27,451 um2 (20.2% less)
    * - core
-     - 224.478 x 149.58 um, 33,578 um2
+     - 224.478 x 149.58 um, 33,577 um2
      - 200.772 x 133.11 um, 26,725 um2
    * - core aspect
      - 1.501
@@ -659,13 +659,13 @@ are of the lower-left corner, in die coordinates:
      - place (um)
      - orientation
    * - forward windows p0 even, p0 odd, p1 even, p1 odd
-     - x = 28.97, 55.69, 73.41, 100.13, on the north edge (y = 92.19)
+     - x = 28.97, 55.69, 73.41, 100.13, on the north edge (y = 92.16)
      - MY, R0, MY, R0
    * - backward windows, the same order
      - the same x, on the south edge (y = 1.08)
      - R180, MX, R180, MX
    * - ``u_anchor_1``, ``u_anchor_0``
-     - x = 158.41 and 185.13, against the north edge (y = 50.19)
+     - x = 158.41 and 185.13, against the north edge (y = 50.16)
      - MY, R0
    * - ``u_src``
      - x = 140.51, on the south edge
@@ -694,9 +694,9 @@ The west edge holds 606 pins in 116.6 um, and ``clk`` lands at y = 70.19 um
 (the core's middle is 67.64 um).
 
 Two edges are given a band of their own, because plain scaling would put
-pins against a macro. ``u_anchor_0`` stands on the east edge from y = 50.19
-um up, and scaled, 52 of the 82 east pins would face its M1 to M4
-obstruction across 1.08 um. The ``res_`` and ``scan_out`` pins therefore
+pins against a macro. ``u_anchor_0`` stands on the east edge from y = 50.16
+um up, and scaled, 18 of the 82 east pins (28 counting its keep-out) would
+face its M1 to M4 obstruction across 1.08 um. The ``res_`` and ``scan_out`` pins therefore
 lie from y = 30 to 48 um, below its keep-out, where the result queue and
 its port buffers have free rows. The 86 register pins on the north edge lie
 from x = 121 to 150 um, between the keep-outs of the last forward window
@@ -772,7 +772,7 @@ lengths and order of sweeps. It keeps the 18 ps margin, and the internal
 hold handed over at FF must stay at least 1.0's +13.8 ps.
 
 Freeing the kit's delay cells (``HB1xp67`` to ``HB4xp67``) for hold repair
-was tried first. It cut the buffers after the tree from 7,406 to 6,150 in
+was tried first. It cut the buffers after the tree from 7,406 to 6,151 in
 the same die, but left ``test_mode`` without a port buffer of its own and
 the register port's clock-gate enable 29 ps late at SS, so the library list
 stays 1.0's.

@@ -54,8 +54,9 @@ Trials
   ps at global route. Global route ended with no overflow after seven
   extra iterations; the router left no violation, 430.6 mm of wire.
 - **B, delay cells for hold** (the kit's ``HB1xp67`` to ``HB4xp67`` taken
-  off the list of cells repair may not use). Repair put in 6,150 hold
-  buffers after the tree, but setup missed by 29.2 ps at SS on the register
+  off the list of cells repair may not use). Repair inserted 6,151 hold
+  buffers after the tree (and took out 153 buffers in its setup passes),
+  but setup missed by 29.2 ps at SS on the register
   port's clock gate enable (``u_reg_port.u_cg_request.u_cell/SE``), and the
   stage stopped on its own check::
 
@@ -69,9 +70,13 @@ Trials
   where two of them lie more than 10 um apart. Chain lengths stay 823 to
   824. Repair put in 4,368 hold buffers after the tree and 976 after
   global route (5,344). Setup after the tree -9.6 ps at SS, repaired to
-  +22.5 ps at global route; global route ended with three gcell edges over
-  their derated capacity, none short of tracks, and the router left no
-  violation, 426.9 mm of wire. This is the derivative's flow.
+  +22.5 ps at global route; global route ended after eight extra
+  iterations with three gcell edges over their derated capacity, none short
+  of tracks, and the router left no violation, 426.9 mm of wire. This is
+  the derivative's flow. Its first ``make compact-gds`` stopped at the
+  feed-point check, as it must, because the sign-off configuration still
+  held 1.0's feed points; they were copied from the grid step's list and
+  the check passed (75 VDD and 80 VSS points).
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +128,7 @@ of internal hold at FF (1.0 handed over +13.8 ps), +41.1 ps of setup at
 SS, and ``clk`` reaching the registers 339.8 ps after the pin at SS on
 average, with 39.3 ps of skew.
 
-``make read-wires`` found the longest read net at 92.3 um routed
+``make read-wires`` (``build/compact/read_wires/``) found the longest read net at 92.3 um routed
 (``u_bwin_p1_odd``, whose farthest load lies 89.3 um away), where the plan
 had put it under 60 um. The placer put the backward pipe west of the
 backward windows rather than inside the band above them (runs/layout_compact.png).
