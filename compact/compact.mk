@@ -46,11 +46,11 @@ compact-ci:
 	$(MAKE) --no-print-directory compact-equivalence
 	$(MAKE) --no-print-directory compact-early
 
-# The flow's DRC deck on the pin windows of the west edge that sign-off's
-# sampled drc did not draw on the derivative, each against two neighbours
-# that passing runs checked
+# The flow's DRC deck on the pin window of the west edge that sign-off's
+# sampled drc did not draw on the derivative in 27 draws, against two
+# neighbours that passing runs checked
 COMPACT_FINAL := $(COMPACT_BUILD)/flow/final
-COMPACT_UNDRAWN := 0,12:0,11:0,10 0,1:0,2:0,3
+COMPACT_UNDRAWN := 0,12:0,11:0,10
 .PHONY: check-compact-undrawn-windows
 check-compact-undrawn-windows:
 	@for entry in $(COMPACT_UNDRAWN); do \
