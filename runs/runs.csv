@@ -19,4 +19,4 @@ run,date,commit or tree state,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,D
 19_bench_clock,2026-12-24,04853d9 (main tree),signoff,0.017,0.000,0.014,0,0,10559,"speed grade with the bench drawing clk at 833.3 ps (1 fs precision) and reg_clk at 10.0246 ns in its register run: signoff --release SIGNOFF PASS 31 with faults 10 of 10, coverage 99.85% lines, mutants 28 of 30 and 18 of 20; requests sampled at 100 of 100 clk phases; final equivalence covers the 162 random points in 99 s; 143.7 mW"
 20_release,2026-12-24,04853d9 (clean checkout),release,0.017,0.000,0.014,0,0,10559,"make release: SIGNOFF PASS with the release bars and faults for 1.0 (30 checks, 10 faults), 1.1 (31, 9) and the speed grade (31, 10); own checks 7 of 7 on all three; check-release-shas passed on all three DEFs; 9,892 s; slack and area columns are the speed grade's"
 21_compact_layout,2026-12-24,3e5dd92 (main tree; trials A and B on the same flow with 1.0's chain order or the delay cells),route,0.045,0.000,0.014,0 short (3 over derated),0,10316,"compact derivative in 202.932 x 135.27 um (67.9% at the floorplan): 1.0's chain order gave 8,400 hold buffers, the delay cells 6,151 but -29.2 ps setup and a port without its buffer, chains walked by clock gate 5,344 (1.1: 8,626); sign-off on the chosen layout passes power, ir (1.63/1.64%), slack, clocks, electrical, routing, placement, macros, grid, frozen; 3 gcell edges over derated capacity, none short of tracks"
-22_compact_signoff,2026-12-24,3e5dd92 layout (main tree; record at 3c5b2c8),release bars,0.045,0.000,0.014,0 short (3 over derated),0,10316,"compact derivative: whole sign-off 30 passed but record (no row yet); --record run SIGNOFF PASS 30; --release SIGNOFF PASS 31 with faults 10 of 10 in 48 min; own checks 7 of 7; final equivalence in 69 s; DRC draws cover 200 of 294 windows; CI on a clean clone passed in 383 s"
+22_compact_signoff,2026-12-24,3e5dd92 layout (main tree; record at 3c5b2c8),release bars,0.045,0.000,0.014,0 short (3 over derated),0,10316,"compact derivative: whole sign-off 30 passed but record (no row yet); --record run SIGNOFF PASS 30; --release SIGNOFF PASS 31 with faults 10 of 10 in 48 min; own checks 7 of 7; final equivalence in 69 s; DRC draws cover 205 of 294 windows; CI on a clean clone passed in 383 s"
