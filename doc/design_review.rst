@@ -450,7 +450,9 @@ from the work order, rows 46 to 53 from the readers.
        missed.
      - medium
      - Seeds are drawn until the windows covered reach 65% of 294, the
-       pin and port-buffer windows among them.
+       pin and port-buffer windows among them. Ten draws cover 205 (69.7%)
+       and every pin window but (0,12), which 27 draws missed and ``make
+       check-compact-undrawn-windows`` checks on its own.
      - ``scripts/drc_windows.py`` over the seeds' runs
    * - 44
      - A fourth level's flow in CI, one after another, would take CI past

@@ -1,6 +1,86 @@
 Tavistock-MD release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the compact derivative: the function of 1.1, unchanged in
+ports, registers and cycles, with ``clk`` at 1.0 GHz, laid out anew from
+synthesis in a die of 202.932 x 135.270 um (27,451 um2), 20.2% smaller than
+1.0's. Its ports and each edge's pin order are 1.0's, and its pins stand at
+new places along the same edges. Its layout is that of commit 3e5dd92 (DEF
+sha256 dd656629431b5b3a). The integration notes give its abstract, pins,
+bumps, clock arrivals, power and drop.
+
+The plan (the specification, section Compact derivative 1.3) was reviewed
+before the layout, and the design review's rows 40 to 53 give the findings.
+Two of them changed the pins: the east pins lie below ``u_anchor_0`` and
+the register pins between the forward windows and ``u_anchor_1``. The die
+holds four bump columns where 1.0's holds five, so the grid has twelve
+bumps, and the drop was measured before the grid was frozen (1.63% on VDD,
+1.64% on VSS).
+
+The hold buffers were cut at their cause. Of 1.1's 8,626 hold buffers,
+5,738 sit on scan hops, nearly all between flops of two clock gates. The
+derivative's chains walk each clock gate's flops in a run, which leaves
+5,344 hold buffers (443.7 um2, against 691.3 um2), 2,841 of them on scan
+hops, with the same 18 ps repair margin and +14.2 ps of internal hold at FF
+handed over (1.0: +13.8 ps). runs/21_compact_layout.rst has the trials,
+one of which (the kit's delay cells for hold) was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.3
+   * - die
+     - 226.638 x 151.740 um, 34,390 um2
+     - 202.932 x 135.270 um, 27,451 um2
+   * - starting utilization
+     - 54.0% (1.0's floorplan)
+     - 67.9%
+   * - cells after layout, cell area
+     - 66,300, 10,541 um2
+     - 63,227, 10,316 um2
+   * - hold buffers
+     - 8,626, 691.3 um2
+     - 5,344, 443.7 um2
+   * - wire
+     - 431.1 mm
+     - 426.9 mm
+   * - setup at SS, hold at FF (sign-off)
+     - +47.4 ps, +13.1 ps
+     - +45.3 ps, +13.7 ps
+   * - internal hold at FF (views report)
+     - +14.6 ps
+     - +14.2 ps
+   * - power, static drop on VDD and VSS
+     - 119.1 mW, 1.57%, 1.20%
+     - 119.4 mW, 1.63%, 1.64%
+   * - idle and quarter-load shares, gated flops
+     - 2.1%, 25.2%, 99.6%
+     - 2.2%, 25.2%, 99.6%
+   * - scan
+     - 16 chains of 822 to 829 flops
+     - 16 chains of 823 or 824 flops
+   * - coverage (lines, branches); mutants caught (whole draw, control)
+     - 99.85%, 99.51%; 28 of 30, 18 of 20
+     - 99.85%, 99.51%; 28 of 30, 18 of 20
+   * - longest window read net (``make read-wires``)
+     - 85.5 um on 1.0's layout
+     - 92.3 um
+
+Release 1.3 is not signed off yet: it has not been through ``make
+release`` on a clean checkout. On the main tree its layout passed the
+derivative's whole sign-off (``SIGNOFF PASS tavistock_compact: 30
+passed``, with the record written in a run of its own) and the release
+bars (``signoff run signoff/tavistock_compact.toml --release``: ``SIGNOFF
+PASS tavistock_compact: 31 passed``, planted faults 10 of 10 caught), and
+its own checks passed 7 of 7 (runs/22_compact_signoff.rst). The four-level
+release run, which builds every layout from a clean checkout and judges
+all four levels, is the step that remains.
+
 Release 1.2
 -----------
 
@@ -251,9 +331,10 @@ These hold for every release unless a release is named.
 
 - **1.1 DRC window (0,12).** Window (0,12) on the west edge (y 113.8 to
   123.3 um) holds part of the ECO's new port buffers. Sign-off's sampled
-  DRC never draws it, and no setting names a window: in 119 draws (the
-  default and seeds 9 to 92 and 151 to 184) it never came up, nor did 28
-  other windows of the die. ``scripts/eco_windows.py`` fails on it, and the
+  DRC never draws it, and no setting names a window: in 160 draws (the
+  default and seeds 9 to 92, 151 to 184 and, tried again with sign-off
+  1.6d on 2026-12-24, 401 to 441) it never came up, nor did 28 other
+  windows of the die in the first 119. ``scripts/eco_windows.py`` fails on it, and the
   row stands in ``tb/pending`` under that script's key with a reason that
   starts 'tool:'. The project's own stand-in, ``make
   check-eco-undrawn-window``, runs the flow's deck on that window and its
@@ -275,7 +356,16 @@ These hold for every release unless a release is named.
   (runs/16_eco_hold_floor.rst). On the speed grade the default draw and
   seeds 1 to 9 cover 239 of the 368 windows (runs/17_release.rst); of the
   129 never drawn, 75 lie mostly over the SRAM macros, which the deck sees
-  as black boxes, and 28 on the die's edge.
+  as black boxes, and 28 on the die's edge. On the compact derivative the
+  default draw and seeds 1 to 8 and 24 cover 205 of its 294 windows
+  (69.7%), and every window over its pins and port buffers but (0,12) on
+  the west edge, which 27 draws missed; ``make
+  check-compact-undrawn-windows`` runs the flow's deck on it against
+  checked neighbours (runs/22_compact_signoff.rst).
+- **Read wires.** The longest read net of a window macro is 92.3 um on the
+  compact derivative and 85.5 um on 1.0 (``make read-wires``), against the
+  60 um that both floorplans planned, because the placer does not keep each
+  pipe inside the band beside its row. Every read path meets timing at SS.
 - **Random compare points.** Sign-off's ``rtl`` check leaves about 160
   compare points of each level (compensation products, ``u_direct.fwd_x``
   and ``fwd_y``, a mode cost) to 20,000 random cycles. ``make
@@ -284,11 +374,14 @@ These hold for every release unless a release is named.
   prove them on each final netlist: 1.0 in 97 s, 1.1 in 51 s on its layout
   with the hold round (runs/16_eco_hold_floor.rst), and the speed grade in 99 s on six threads, which covers all 162 points
   that its rtl check left (70 and 74 product bits of the two pipes, 9 of
-  ``fwd_x``, 9 of ``fwd_y``; runs/19_bench_clock.rst). A run of
+  ``fwd_x``, 9 of ``fwd_y``; runs/19_bench_clock.rst). ``make
+  compact-equivalence-final`` proves the compact derivative's in 69 s,
+  which covers all 162 points of its rtl check
+  (runs/22_compact_signoff.rst). A run of
   the rtl check that leaves other points would not be covered by those
   proofs.
-- **Surviving mutants.** The draws of 1.1 and of the speed grade (the same
-  RTL) leave survivors 4, 9, 94 and 99. Survivor 4 (a read enable of the
+- **Surviving mutants.** The draws of 1.1, the speed grade and the compact
+  derivative (the same RTL) leave survivors 4, 9, 94 and 99. Survivor 4 (a read enable of the
   backward pipe stuck at 1) only adds reads that no output uses; no port
   shows it, and ``make check-enables``, one of the own checks, fails on it.
   Survivors 9, 94 and 99 are proved by unbounded proofs to change no output
@@ -313,7 +406,7 @@ Make targets
    * - command
      - what it does
    * - ``make ci``
-     - the test command: bench with coverage and mutants, the flow through global placement with its floorplan, scan, stage-constraint and feed-point checks, equivalence of the placed netlist with the RTL, the early sign-off, the proofs on mutant 94 and on ``MB_COUNT``'s wrap, the 1.1 bench with the proof on its mutant 99, and the speed grade's flow through global placement with its floorplan check, equivalence, early sign-off and bench
+     - the test command, in four lanes side by side: the flows of 1.0, the speed grade and the compact derivative through global placement, each with its floorplan, scan, stage-constraint and feed-point checks, equivalence of the placed netlist with the RTL and the early sign-off; and bench with coverage and mutants, the proofs on mutant 94 and on ``MB_COUNT``'s wrap, the 1.1 bench with the proof on its mutant 99 and the speed grade's bench
    * - ``make bench``
      - the twelve testbench runs of 1.0 in Verilator
    * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
@@ -334,14 +427,22 @@ Make targets
      - the speed grade's flow stage by stage and its views, in ``build/g1200``
    * - ``make g1200-own-checks``, ``check-g1200-bench``
      - the own checks on the speed grade's layout at its clock, and every bench run on its RTL at 0.8333 ns with its design description's plusargs
+   * - ``make compact-synth``, ``compact-place``, ..., ``compact-gds``, ``compact-views``, ``compact-own-checks``
+     - the compact derivative's flow stage by stage, its views and its own checks, in ``build/compact``
+   * - ``make check-compact-undrawn-windows``
+     - the flow's DRC deck on the west-edge pin window of the compact derivative that the sampled check did not draw, against two checked neighbours
+   * - ``make area-classes``
+     - cell area by class and the cause of every hold buffer chain, read from a final netlist and DEF (``AREA_NETLIST``, ``AREA_DEF``, ``AREA_OUT``)
+   * - ``make read-wires``
+     - the longest read net and farthest read load of each window macro on a routed database (``READ_DB``)
    * - ``make path-classes``
      - late paths by unit and register word on one database (``CLASSES_DB``, ``CLASSES_SDC``, ``CLASSES_SPEF``)
    * - ``make signoff``
-     - from a clean checkout: the layouts of 1.0 and the 1.1 ECO beside that of the speed grade, then each level's whole sign-off, one at a time, with its own checks alongside
+     - from a clean checkout: the layouts of 1.0 and the 1.1 ECO beside those of the speed grade and the compact derivative, then each level's whole sign-off, one at a time, with its own checks alongside
    * - ``make release``
-     - the layouts, then ``signoff run --release`` with the planted faults for 1.0, 1.1 and the speed grade, and the own checks of all three, two or three sign-offs at a time; last, ``make check-release-shas``
+     - the layouts, then ``signoff run --release`` with the planted faults on all four levels in two lanes (1.0 then 1.1, the speed grade then the compact derivative), with the own checks of all four beside them; last, ``make check-release-shas``
    * - ``make check-release-shas``
-     - the DEFs of 1.0, the 1.1 ECO and the speed grade against the sha256 sums that their releases name (``releases.sha256``)
+     - the DEFs of 1.0, the 1.1 ECO, the speed grade and the compact derivative against the sha256 sums that their releases name (``releases.sha256``)
    * - ``make prove-survivor-9``, ``prove-survivor-9-eco``
      - the unbounded two-part proof that mutant 9 changes no output of ``mv_cost`` in the block, on 1.0 and on 1.1 (``LAMBDA_FORM=no-load`` must fail); 15 to 45 minutes on one core
    * - ``make prove-survivor-94``
@@ -350,8 +451,8 @@ Make targets
      - the unbounded proof that mutant 99 of the 1.1 draw changes no packet of ``ranker`` and no output of the result queue (``RANK_FORM=scored`` must fail)
    * - ``make prove-mb-count-wrap``
      - the unbounded proof that ``MB_COUNT`` counts result packets modulo 2^32 (``COUNT_FORM=saturating`` must fail)
-   * - ``make equivalence-final``, ``eco-equivalence-final``, ``g1200-equivalence-final``
-     - the final netlist against the RTL with the register words that sign-off leaves to random cycles brought out as ports, for 1.0, 1.1 and the speed grade
+   * - ``make equivalence-final``, ``eco-equivalence-final``, ``g1200-equivalence-final``, ``compact-equivalence-final``
+     - the final netlist against the RTL with the register words that sign-off leaves to random cycles brought out as ports, for 1.0, 1.1, the speed grade and the compact derivative
 
 Testbench runs
 --------------

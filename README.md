@@ -16,40 +16,48 @@ one macroblock every 114 cycles.
 - **1.2**, the speed grade 1200: 1.1's function laid out anew for 1.2 GHz
   in 1.0's die, with 1.0's pins and pin order, so either grade fits the
   same chip floorplan.
+- **1.3**, the compact derivative: 1.1's function at 1.0 GHz laid out anew
+  in a 202.932 x 135.270 um die (27,451 um2, 20.2% smaller), with 1.0's
+  ports and each edge's pin order.
 
 ![Floorplan of release 1.0](runs/layout.png)
 
 Release 1.0's cells coloured by unit, with the SRAM macros (forward windows
 north, backward south, anchors north-east, source buffer south) and the pin
 groups; supply grid and wiring left out (`scripts/layout_picture.py`). The
-speed grade's picture is runs/layout_1200.png.
+speed grade's picture is runs/layout_1200.png, the compact derivative's
+runs/layout_compact.png.
 
 ## Targets and results
 
-All three releases were built and judged by `make release` on a clean
+Releases 1.0 to 1.2 were built and judged by `make release` on a clean
 checkout of commit 04853d9 (runs/20_release.rst). Each level's figures come
 from its own sign-off and own checks in that run, unless the row names
-another source.
+another source. The 1.3 column comes from the derivative's layout of
+commit 3e5dd92 on the main tree, its whole sign-off, `--release` run and own
+checks (runs/22_compact_signoff.rst); it has not yet been through a
+clean-checkout `make release`.
 
-| target (1.2's limit where it differs) | limit | 1.0 | 1.1 (ECO) | 1.2 (speed grade) |
-| --- | --- | --- | --- | --- |
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz (1.2: 833.3 ps) | setup +47.4 ps | +47.4 ps | +16.6 ps |
-| hold at FF, both modes | at least 0 after 10 ps uncertainty (flow repairs to 18 ps) | +13.3 ps | +13.1 ps | +14.4 ps |
-| internal hold handed over (views) | stated | +13.8 ps | +14.6 ps | +16.1 ps |
-| port budgets, port register skew | 450 / 400 ps in, 500 ps out | met | met | met |
-| throughput, latency | 128 and 160 cycles | 114, 146 | 114, 146 | 114, 146 |
-| SLVT share | at most 28% of cells | 0% | 0% | 12.7% |
-| idle, quarter-load power | at most 15% and 40% of full load | 2.1%, 25.2% | 2.1%, 25.2% | 2.6%, 25.5% |
-| gated flops | at least 95% | 99.6% | 99.6% | 99.6% |
-| power; static drop VDD / VSS | 2.4% at the measured load | 119.1 mW; 1.57 / 1.20% | 119.1 mW; 1.57 / 1.20% | 143.7 mW; 1.89 / 1.75% |
-| outline, starting utilization | 1.5:1, 54% | 226.638 x 151.740 um, 54.0% | 1.0's, kept | 1.0's, kept; 54.4% |
-| routing | signals on M1 to M7, no overflow | M2 to M7, 0 | 0 | M2 to M7, 0 |
-| scan | chains within 5%, shifted | 16 x 822/823 | 16 x 822 to 829 | 16 x 823/824 |
-| BIST, macro enables | pass on the final netlist | pass | pass | pass |
-| LVS; DRC (sampled) | clean | pass; pass | pass; pass, one window undrawn | pass; pass |
-| bench, gate-level runs, coverage, mutants | pass | pass | pass | pass |
-| placed cells, cell area | about 50,000 cells planned | 66,206, 10,528 um2 | 66,300, 10,541 um2 | 66,819, 10,559 um2 |
-| DEF sha256 (`releases.sha256`) | | 695659a920cb7e5e | fb4313b49db84890 | ad6c40791b463175 |
+| target (1.2's and 1.3's limits where they differ) | limit | 1.0 | 1.1 (ECO) | 1.2 (speed grade) | 1.3 (compact) |
+| --- | --- | --- | --- | --- | --- |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz (1.2: 833.3 ps) | setup +47.4 ps | +47.4 ps | +16.6 ps | +45.3 ps |
+| hold at FF, both modes | at least 0 after 10 ps uncertainty (flow repairs to 18 ps) | +13.3 ps | +13.1 ps | +14.4 ps | +13.7 ps |
+| internal hold handed over (views) | stated | +13.8 ps | +14.6 ps | +16.1 ps | +14.2 ps |
+| port budgets, port register skew | 450 / 400 ps in, 500 ps out | met | met | met | met |
+| throughput, latency | 128 and 160 cycles | 114, 146 | 114, 146 | 114, 146 | 114, 146 |
+| SLVT share | at most 28% of cells | 0% | 0% | 12.7% | 0% |
+| idle, quarter-load power | at most 15% and 40% of full load | 2.1%, 25.2% | 2.1%, 25.2% | 2.6%, 25.5% | 2.2%, 25.2% |
+| gated flops | at least 95% | 99.6% | 99.6% | 99.6% | 99.6% |
+| power; static drop VDD / VSS | 2.4% at the measured load | 119.1 mW; 1.57 / 1.20% | 119.1 mW; 1.57 / 1.20% | 143.7 mW; 1.89 / 1.75% | 119.4 mW; 1.63 / 1.64% |
+| outline, starting utilization | 1.5:1, 54% (1.3: at most 27,500 um2, 68%) | 226.638 x 151.740 um, 54.0% | 1.0's, kept | 1.0's, kept; 54.4% | 202.932 x 135.270 um, 67.9% |
+| routing | signals on M1 to M7, no overflow | M2 to M7, 0 | 0 | M2 to M7, 0 | M2 to M7, 0 short of tracks (3 edges over derated capacity) |
+| scan | chains within 5%, shifted | 16 x 822/823 | 16 x 822 to 829 | 16 x 823/824 | 16 x 823/824 |
+| BIST, macro enables | pass on the final netlist | pass | pass | pass | pass |
+| LVS; DRC (sampled) | clean | pass; pass | pass; pass, one window undrawn | pass; pass | pass; pass, one window undrawn |
+| bench, gate-level runs, coverage, mutants | pass | pass | pass | pass | pass |
+| placed cells, cell area | about 50,000 cells planned | 66,206, 10,528 um2 | 66,300, 10,541 um2 | 66,819, 10,559 um2 | 63,227, 10,316 um2 |
+| hold buffers (`make area-classes`) | not a bar | 8,590, 689 um2 | 8,626, 691 um2 | 7,165, 553 um2 | 5,344, 444 um2 |
+| DEF sha256 (`releases.sha256`) | | 695659a920cb7e5e | fb4313b49db84890 | ad6c40791b463175 | dd656629431b5b3a |
 
 ## Status
 
@@ -60,11 +68,21 @@ the own checks passed 7 of 7 on each, and all three DEFs matched
 `releases.sha256`. The speed grade's bench now draws `clk` at exactly
 833.3 ps (runs/19_bench_clock.rst).
 
+Release 1.3, the compact derivative, is not signed off yet. On the main
+tree its layout of commit 3e5dd92 gave `SIGNOFF PASS tavistock_compact: 31
+passed` with the release bars and its planted faults (10 of 10 caught),
+and its own checks passed 7 of 7 (runs/22_compact_signoff.rst). It still
+needs the four-level `make release` on a clean checkout.
+
 Open:
+- **Release 1.3** awaits the four-level release run.
 - **1.1 DRC window (0,12)**, on the west edge, is never drawn by sign-off's
-  sampled DRC, and no setting names a window. This is a limit of the
-  sign-off command, listed in `tb/pending`. `make check-eco-undrawn-window`
-  stands in.
+  sampled DRC (160 draws), and no setting names a window. This is a limit
+  of the sign-off command, listed in `tb/pending`. `make
+  check-eco-undrawn-window` stands in.
+- **1.3 DRC window (0,12)**, a west-edge pin window, was not drawn in 27
+  draws; `make check-compact-undrawn-windows` stands in. Ten draws cover
+  205 of the die's 294 windows (69.7%).
 - **Estimates:** the SRAMs have typical-only timing views (10% derate) and
   are black boxes to DRC and LVS; power comes from zero-delay activity; DRC
   is sampled (1.2: 239 of 368 windows over ten draws).
@@ -86,13 +104,14 @@ fixed `NUM_CORES` (6 by default).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants of 1.0; the flow through global placement with its floorplan and scan checks, equivalence and the early sign-off; the proofs on mutant 94 and `MB_COUNT`'s wrap; the 1.1 bench with the proof on its mutant 99; the speed grade's flow through global placement with its floorplan check, equivalence, early sign-off and bench |
+| `make ci` | the test command, in four lanes side by side: the flows of 1.0, the speed grade and the compact derivative through global placement, each with its floorplan and scan checks, equivalence and early sign-off; and the function checks (bench, coverage and mutants of 1.0, the proofs on mutant 94 and `MB_COUNT`'s wrap, the 1.1 bench with the proof on its mutant 99, the speed grade's bench) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views` | 1.0 stage by stage, and its hand-off views |
 | `make eco-src`, `eco-gds`, `eco-views` | the 1.1 sources (`eco/*.patch` on a copy), the ECO on 1.0's routed database, its views |
 | `make g1200-gds`, `g1200-views` | the speed grade's flow and views, in `build/g1200` |
-| `make own-checks`, `eco-own-checks`, `g1200-own-checks` | power shares, gated flops, SLVT share, four-state reset, scan chains, BIST and macro enables on each final netlist |
-| `make signoff` | from a clean checkout: all three layouts, each level's whole sign-off and its own checks |
-| `make release` | the layouts, `signoff run --release` with the planted faults on all three levels, the own checks, and `make check-release-shas` |
+| `make compact-gds`, `compact-views` | the compact derivative's flow and views, in `build/compact` |
+| `make own-checks`, `eco-own-checks`, `g1200-own-checks`, `compact-own-checks` | power shares, gated flops, SLVT share, four-state reset, scan chains, BIST and macro enables on each final netlist |
+| `make signoff` | from a clean checkout: all four layouts, each level's whole sign-off and its own checks |
+| `make release` | the layouts, `signoff run --release` with the planted faults on all four levels in two lanes, the own checks, and `make check-release-shas` |
 
 doc/release.rst lists the other targets (proofs, equivalence of the final
 netlists, path classes, DRC window checks).
