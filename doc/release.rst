@@ -71,15 +71,16 @@ one of which (the kit's delay cells for hold) was dropped.
      - 85.5 um on 1.0's layout
      - 92.3 um
 
-Release 1.3 is not signed off yet: it has not been through ``make
-release`` on a clean checkout. On the main tree its layout passed the
-derivative's whole sign-off (``SIGNOFF PASS tavistock_compact: 30
-passed``, with the record written in a run of its own) and the release
-bars (``signoff run signoff/tavistock_compact.toml --release``: ``SIGNOFF
-PASS tavistock_compact: 31 passed``, planted faults 10 of 10 caught), and
-its own checks passed 7 of 7 (runs/22_compact_signoff.rst). The four-level
-release run, which builds every layout from a clean checkout and judges
-all four levels, is the step that remains.
+Release 1.3 is signed off at commit 11ab4e5: ``make release`` on a clean
+checkout of that commit (runs/23_release.rst) rebuilt all four levels and
+gave ``SIGNOFF PASS tavistock_compact: 31 passed`` with the release bars
+and its ten planted faults caught, ``SIGNOFF PASS`` with the release bars
+and planted faults for 1.0, 1.1 and the speed grade as well, the own checks
+7 of 7 on each level, and all four DEFs as ``releases.sha256`` names them.
+The derivative's die of 27,451 um2 passed sign-off's goal of at most
+27,500 um2. The run took 137 minutes, 6 of them for the four layouts. Before
+it, on the main tree, the derivative's layout passed its whole sign-off and
+its release bars alone (runs/22_compact_signoff.rst).
 
 Release 1.2
 -----------
@@ -331,10 +332,11 @@ These hold for every release unless a release is named.
 
 - **1.1 DRC window (0,12).** Window (0,12) on the west edge (y 113.8 to
   123.3 um) holds part of the ECO's new port buffers. Sign-off's sampled
-  DRC never draws it, and no setting names a window: in 160 draws (the
-  default and seeds 9 to 92, 151 to 184 and, tried again with sign-off
-  1.6d on 2026-12-24, 401 to 441) it never came up, nor did 28 other
-  windows of the die in the first 119. ``scripts/eco_windows.py`` fails on it, and the
+  DRC never draws it, and no setting names a window: in 161 draws (the
+  default and seeds 9 to 92 and 151 to 184; tried again with sign-off 1.6d,
+  seeds 401 to 441 on 2026-12-24 and seed 777 on 2026-12-25 beside the
+  release run of commit 11ab4e5) it never came up, nor did 28 other windows
+  of the die in the first 119. ``scripts/eco_windows.py`` fails on it, and the
   row stands in ``tb/pending`` under that script's key with a reason that
   starts 'tool:'. The project's own stand-in, ``make
   check-eco-undrawn-window``, runs the flow's deck on that window and its

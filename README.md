@@ -30,13 +30,10 @@ runs/layout_compact.png.
 
 ## Targets and results
 
-Releases 1.0 to 1.2 were built and judged by `make release` on a clean
-checkout of commit 04853d9 (runs/20_release.rst). Each level's figures come
+Releases 1.0 to 1.3 were built and judged by `make release` on a clean
+checkout of commit 11ab4e5 (runs/23_release.rst). Each level's figures come
 from its own sign-off and own checks in that run, unless the row names
-another source. The 1.3 column comes from the derivative's layout of
-commit 3e5dd92 on the main tree, its whole sign-off, `--release` run and own
-checks (runs/22_compact_signoff.rst); it has not yet been through a
-clean-checkout `make release`.
+another source.
 
 | target (1.2's and 1.3's limits where they differ) | limit | 1.0 | 1.1 (ECO) | 1.2 (speed grade) | 1.3 (compact) |
 | --- | --- | --- | --- | --- | --- |
@@ -61,23 +58,17 @@ clean-checkout `make release`.
 
 ## Status
 
-Signed off at commit 04853d9: releases 1.0, 1.1 and 1.2 each gave
+Signed off at commit 11ab4e5: releases 1.0, 1.1, 1.2 and 1.3 each gave
 `SIGNOFF PASS` with the release bars and their planted faults (1.0: 30
-checks, 10 faults; 1.1: 31 checks, 9 faults; 1.2: 31 checks, 10 faults),
-the own checks passed 7 of 7 on each, and all three DEFs matched
-`releases.sha256`. The speed grade's bench now draws `clk` at exactly
-833.3 ps (runs/19_bench_clock.rst).
-
-Release 1.3, the compact derivative, is not signed off yet. On the main
-tree its layout of commit 3e5dd92 gave `SIGNOFF PASS tavistock_compact: 31
-passed` with the release bars and its planted faults (10 of 10 caught),
-and its own checks passed 7 of 7 (runs/22_compact_signoff.rst). It still
-needs the four-level `make release` on a clean checkout.
+checks, 10 faults; 1.1: 31 checks, 9 faults; 1.2: 31 checks, 10 faults;
+1.3: 31 checks, 10 faults), the own checks passed 7 of 7 on each, and all
+four DEFs matched `releases.sha256`. The run took 137 minutes
+(runs/23_release.rst).
 
 Open:
-- **Release 1.3** awaits the four-level release run.
 - **1.1 DRC window (0,12)**, on the west edge, is never drawn by sign-off's
-  sampled DRC (160 draws), and no setting names a window. This is a limit
+  sampled DRC (161 draws, the last with sign-off 1.6d beside the release
+  run), and no setting names a window. This is a limit
   of the sign-off command, listed in `tb/pending`. `make
   check-eco-undrawn-window` stands in.
 - **1.3 DRC window (0,12)**, a west-edge pin window, was not drawn in 27
