@@ -456,8 +456,11 @@ from the work order, rows 46 to 53 from the readers.
      - Seeds are drawn until the windows covered reach 65% of 294, the
        pin and port-buffer windows among them. Ten draws cover 205 (69.7%)
        and every pin window but (0,12), which 27 draws missed and ``make
-       check-compact-undrawn-windows`` checks on its own.
+       check-compact-undrawn-windows`` checks on its own. Seeds 90, 99 and
+       101 drew (0,12) and passed: 13 draws cover 217 (73.8%) with every
+       pin window.
      - ``scripts/drc_windows.py`` over the seeds' runs
+       (runs/22_compact_signoff.rst, runs/24_drc_windows.rst)
    * - 44
      - A fourth level's flow in CI, one after another, would take CI past
        its 20-minute aim.

@@ -242,8 +242,9 @@ and routing to the block stay as they are. The netlist, SPEF, Liberty
 models and GDS are new, and the six channel inputs now have timing arcs in
 the models.
 
-Open items of 1.1: one window that the ECO touched, (0,12), is never
-drawn by the sampled DRC. The internal hold at FF of the first layout,
+Open items of 1.1: one window that the ECO touched, (0,12), was not
+drawn by the sampled DRC until seed 1125 drew it after the release of 1.3
+(runs/24_drc_windows.rst). The internal hold at FF of the first layout,
 0.16 ps under the margin that 1.0 handed over, is fixed in the layout of
 commit 426a8db (+14.6 ps). The 163 compare points that the
 ``rtl`` check leaves to random cycles are now proved by the final
@@ -330,18 +331,15 @@ Open items and estimates
 
 These hold for every release unless a release is named.
 
-- **1.1 DRC window (0,12).** Window (0,12) on the west edge (y 113.8 to
-  123.3 um) holds part of the ECO's new port buffers. Sign-off's sampled
-  DRC never draws it, and no setting names a window: in 161 draws (the
-  default and seeds 9 to 92 and 151 to 184; tried again with sign-off 1.6d,
-  seeds 401 to 441 on 2026-12-24 and seed 777 on 2026-12-25 beside the
-  release run of commit 11ab4e5) it never came up, nor did 28 other windows
-  of the die in the first 119. ``scripts/eco_windows.py`` fails on it, and the
-  row stands in ``tb/pending`` under that script's key with a reason that
-  starts 'tool:'. The project's own stand-in, ``make
-  check-eco-undrawn-window``, runs the flow's deck on that window and its
-  two checked neighbours and finds only the neighbours' rules (via
-  enclosures on the supply straps); it fails on a planted M3 fault.
+- **1.1 DRC window (0,12)**, closed. Window (0,12) on the west edge (y
+  113.8 to 123.3 um) holds part of the ECO's new port buffers. Sign-off's
+  sampled DRC missed it in 161 draws (the default and seeds 9 to 92, 151
+  to 184, 401 to 441 and 777), and no setting names a window; seed 1125
+  drew it and passed, and ``scripts/eco_windows.py`` passes over nine
+  whole draws on the layout (runs/24_drc_windows.rst), so the row left
+  ``tb/pending``. ``make check-eco-undrawn-window``, the stand-in while it
+  was open, still runs the flow's deck on that window and its two
+  neighbours.
 - **SRAM views.** The SRAM macros have typical-only timing views and no
   layout, so their paths are timed with a 10% derate, their power is what
   Liberty states plus the specification's 5, 7 and 3 mW (6.0, 8.4 and
@@ -359,11 +357,10 @@ These hold for every release unless a release is named.
   seeds 1 to 9 cover 239 of the 368 windows (runs/17_release.rst); of the
   129 never drawn, 75 lie mostly over the SRAM macros, which the deck sees
   as black boxes, and 28 on the die's edge. On the compact derivative the
-  default draw and seeds 1 to 8 and 24 cover 205 of its 294 windows
-  (69.7%), and every window over its pins and port buffers but (0,12) on
-  the west edge, which 27 draws missed; ``make
-  check-compact-undrawn-windows`` runs the flow's deck on it against
-  checked neighbours (runs/22_compact_signoff.rst).
+  default draw and seeds 1 to 8, 24, 90, 99 and 101 cover 217 of its 294
+  windows (73.8%), and every window over its pins and port buffers; the
+  west-edge window (0,12), missed by the first 27 draws, was drawn by seeds
+  90, 99 and 101 and passed (runs/24_drc_windows.rst).
 - **Read wires.** The longest read net of a window macro is 92.3 um on the
   compact derivative and 85.5 um on 1.0 (``make read-wires``), against the
   60 um that both floorplans planned, because the placer does not keep each
@@ -422,7 +419,7 @@ Make targets
    * - ``make eco-gds``, ``eco-views``, ``eco-own-checks``
      - the 1.1 ECO on 1.0's routed database (patched synthesis, ``eco/patch.py``, then three rounds: ``eco/layout.tcl`` places and routes the patch, ``eco/repair.tcl`` repairs hold on the paths it made, ``eco/floor.tcl`` buffers every register input that the ECO's wiring took under 1.0's handed-over hold; then the flow's final steps), its views and its own checks
    * - ``make check-eco-undrawn-window``
-     - the flow's DRC deck on the one ECO window that the sampled check never draws, against its checked neighbours
+     - the flow's DRC deck on the ECO window (0,12), which the sampled check missed in 161 draws before seed 1125, against its checked neighbours
    * - ``make check-eco-function``
      - the 1.1 bench on the patched RTL (``--only lock,design,bench`` of the ECO configuration)
    * - ``make g1200-synth``, ``g1200-place``, ..., ``g1200-gds``, ``g1200-views``
@@ -432,7 +429,7 @@ Make targets
    * - ``make compact-synth``, ``compact-place``, ..., ``compact-gds``, ``compact-views``, ``compact-own-checks``
      - the compact derivative's flow stage by stage, its views and its own checks, in ``build/compact``
    * - ``make check-compact-undrawn-windows``
-     - the flow's DRC deck on the west-edge pin window of the compact derivative that the sampled check did not draw, against two checked neighbours
+     - the flow's DRC deck on the compact derivative's west-edge pin window (0,12), which the sampled check missed in its first 27 draws, against two checked neighbours
    * - ``make area-classes``
      - cell area by class and the cause of every hold buffer chain, read from a final netlist and DEF (``AREA_NETLIST``, ``AREA_DEF``, ``AREA_OUT``)
    * - ``make read-wires``

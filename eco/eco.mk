@@ -167,8 +167,9 @@ eco-equivalence-final: eco-gds
 	    EQUIV_FINAL_DESIGN=$(PROJECT_DIR)/eco/design.json EQUIV_FINAL_HINTS=$(ECO_SYNTH)/hints \
 	    FINAL_EQUIV_DIR=$(ECO_BUILD)/equivalence_final
 
-# The flow's DRC deck on the one touched window that sign-off's sampled drc
-# never drew, against its neighbours that passing runs checked
+# The flow's DRC deck on touched window (0,12), which sign-off's sampled drc
+# missed in 161 draws before seed 1125, against its neighbours that passing
+# runs checked
 .PHONY: check-eco-undrawn-window
 check-eco-undrawn-window: eco-gds
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/drc_window.py --gds $(ECO_FINAL)/$(TOP).gds \

@@ -164,9 +164,9 @@ signoff/tavistock_eco1.toml --only drc --seed 777 -j 3`` on the main tree's
 1.1 layout (the same DEF) ran from 02:23 to 02:42 UTC beside the release
 run: ``PASS drc``, 74 of the die's 368 windows drawn. ``scripts/eco_windows.py``
 with 1.0's DEF as start still fails on 23 touched windows that this one draw
-left out, (0,12) among them. Window (0,12) has now been missed in 161
-draws; the row stays in ``tb/pending`` and ``make
-check-eco-undrawn-window`` stands in for it.
+left out, (0,12) among them, so window (0,12) had been missed in 161 draws.
+runs/24_drc_windows.rst has the draws that followed, in which seed 1125
+drew it.
 
 Not run here
 ------------

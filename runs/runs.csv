@@ -21,3 +21,4 @@ run,date,commit or tree state,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,D
 21_compact_layout,2026-12-24,3e5dd92 (main tree; trials A and B on the same flow with 1.0's chain order or the delay cells),route,0.045,0.000,0.014,0 short (3 over derated),0,10316,"compact derivative in 202.932 x 135.27 um (67.9% at the floorplan): 1.0's chain order gave 8,400 hold buffers, the delay cells 6,151 but -29.2 ps setup and a port without its buffer, chains walked by clock gate 5,344 (1.1: 8,626); sign-off on the chosen layout passes power, ir (1.63/1.64%), slack, clocks, electrical, routing, placement, macros, grid, frozen; 3 gcell edges over derated capacity, none short of tracks"
 22_compact_signoff,2026-12-24,3e5dd92 layout (main tree; record at 3c5b2c8),release bars,0.045,0.000,0.014,0 short (3 over derated),0,10316,"compact derivative: whole sign-off 30 passed but record (no row yet); --record run SIGNOFF PASS 30; --release SIGNOFF PASS 31 with faults 10 of 10 in 48 min; own checks 7 of 7; final equivalence in 69 s; DRC draws cover 205 of 294 windows; CI on a clean clone passed in 383 s"
 23_release,2026-12-25,11ab4e5 (clean checkout),release,0.045,0.000,0.014,0 short (3 over derated),0,10316,"make release with four levels: SIGNOFF PASS with the release bars and faults for 1.0 (30 checks, 10 faults), 1.1 (31, 9), the speed grade (31, 10) and the compact derivative (31, 10); own checks 7 of 7 on all four; check-release-shas passed on all four DEFs; 8,207 s (layouts 6 min, two release lanes of 72 and 57-58 min); beside it 1.1's DRC seed 777 on the main tree still missed window (0,12); slack and area columns are the compact derivative's"
+24_drc_windows,2026-12-25,2ae986a layouts (main tree; compact seed 90 also on the clean checkout of 11ab4e5),drc,0.045,0.000,0.014,0 short (3 over derated),0,10316,"sampled DRC draws read from their window files: compact seeds 90, 99 and 101 drew window (0,12) and passed (217 of 294 windows, 73.8%, every pin window); 1.1 seed 1125 drew its window (0,12) after 320 misses and passed, and with the default and seeds 14, 15, 16, 24, 25, 28 and 777 rerun or run on the current layout (all passed) every window that the ECO touched is checked; the eco_windows pending row is gone; slack and area columns are the compact derivative's"

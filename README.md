@@ -50,7 +50,7 @@ another source.
 | routing | signals on M1 to M7, no overflow | M2 to M7, 0 | 0 | M2 to M7, 0 | M2 to M7, 0 short of tracks (3 edges over derated capacity) |
 | scan | chains within 5%, shifted | 16 x 822/823 | 16 x 822 to 829 | 16 x 823/824 | 16 x 823/824 |
 | BIST, macro enables | pass on the final netlist | pass | pass | pass | pass |
-| LVS; DRC (sampled) | clean | pass; pass | pass; pass, one window undrawn | pass; pass | pass; pass, one window undrawn |
+| LVS; DRC (sampled) | clean | pass; pass | pass; pass | pass; pass | pass; pass |
 | bench, gate-level runs, coverage, mutants | pass | pass | pass | pass | pass |
 | placed cells, cell area | about 50,000 cells planned | 66,206, 10,528 um2 | 66,300, 10,541 um2 | 66,819, 10,559 um2 | 63,227, 10,316 um2 |
 | hold buffers (`make area-classes`) | not a bar | 8,590, 689 um2 | 8,626, 691 um2 | 7,165, 553 um2 | 5,344, 444 um2 |
@@ -66,17 +66,14 @@ four DEFs matched `releases.sha256`. The run took 137 minutes
 (runs/23_release.rst).
 
 Open:
-- **1.1 DRC window (0,12)**, on the west edge, is never drawn by sign-off's
-  sampled DRC (161 draws, the last with sign-off 1.6d beside the release
-  run), and no setting names a window. This is a limit
-  of the sign-off command, listed in `tb/pending`. `make
-  check-eco-undrawn-window` stands in.
-- **1.3 DRC window (0,12)**, a west-edge pin window, was not drawn in 27
-  draws; `make check-compact-undrawn-windows` stands in. Ten draws cover
-  205 of the die's 294 windows (69.7%).
+- **Read wires:** the longest read net of a window macro is 92.3 um on 1.3
+  and 85.5 um on 1.0 (`make read-wires`), over the 60 um that both
+  floorplans planned; every read path meets timing at SS.
 - **Estimates:** the SRAMs have typical-only timing views (10% derate) and
   are black boxes to DRC and LVS; power comes from zero-delay activity; DRC
-  is sampled (1.2: 239 of 368 windows over ten draws).
+  is sampled (1.2: 239 of 368 windows over ten draws; 1.3: 217 of 294 over
+  13 draws). Every window that 1.1's ECO touched and every pin window of
+  1.3 was drawn and passed (runs/24_drc_windows.rst).
 
 doc/release.rst has each release's narrative, the open items and the
 estimates in full; runs/ has the run records, the run table (runs.csv) and
