@@ -163,7 +163,7 @@ diff -ru a/rtl/tavistock.sv b/rtl/tavistock.sv
          .sad_done          (sad_done),
          .pkt_valid         (pkt_valid),
          .pkt_sent          (pkt_sent),
-@@ -1152,6 +1157,7 @@
+@@ -1144,6 +1149,7 @@
          .info_mb_y             (mb_y),
          .info_field_start      (info_field_start),
          .info_seq_error        (info_seq_error),

@@ -1,6 +1,9 @@
 // Anchor word store over two macros, one pair of MB rows each in turn. Pair p
-// (two rows, or the last row alone in a field of odd height) is written to
-// u_anchor_{p mod 2} at {r[0], k} once every MB of pair p-2 has read its word.
+// (two rows, or the last row alone in a field of odd height, as the geometry
+// gives them when its words arrive) is written to u_anchor_{p mod 2}, word i
+// of the pair at address i, once every word of pair p-2 has been read. The
+// address of each pair's last word is kept, and reads walk the pairs in the
+// same order, so read n returns word n whatever GEOMETRY writes came between.
 // A word waits in a one-entry register while a read uses its macro. Reads
 // come one per MB in MB order and return data in the next cycle.
 `default_nettype none
@@ -22,8 +25,6 @@ module anchor_store (
 
     // reads
     input  wire          rd_en,
-    input  wire  [6:0]   rd_k,
-    input  wire  [6:0]   rd_r,
     output wire  [127:0] rd_data,
 
     // progress
@@ -45,6 +46,11 @@ module anchor_store (
 
     logic [6:0]   fill_k;
     logic [6:0]   fill_r;
+    logic [7:0]   fill_a;
+    logic [7:0]   rd_a;
+    logic [7:0]   last_a0;
+    logic [7:0]   last_a1;
+    logic [7:0]   read_last;
     logic         fill_pair;
     logic         read_pair;
     logic         data_pair;
@@ -77,8 +83,8 @@ module anchor_store (
     assign a1_ce = read_a1 | write_a1;
     assign a0_we = write_a0;
     assign a1_we = write_a1;
-    assign a0_addr = read_a0 ? {rd_r[0], rd_k} : hold_addr;
-    assign a1_addr = read_a1 ? {rd_r[0], rd_k} : hold_addr;
+    assign a0_addr = read_a0 ? rd_a : hold_addr;
+    assign a1_addr = read_a1 ? rd_a : hold_addr;
     assign a0_wdata = hold_data;
     assign a1_wdata = hold_data;
 
@@ -90,11 +96,16 @@ module anchor_store (
     assign anc_ready = can_take & ~hold_valid & gate_was_open & ~bist_busy & ~rst;
     assign accept = anc_valid & anc_ready;
 
-    // Pairs end at an odd row or at the last row of the field
+    // Pairs end at an odd row or at the last row of the field, counted with
+    // the geometry in force as each word arrives. A read ends its pair at the
+    // pair's last word as stored. The pair being read is complete whenever a
+    // pair is ahead; otherwise its last word has not arrived, and it is the
+    // pair being filled.
     assign fill_row_end = (fill_k >= width_mb - 7'd1);
     assign fill_last_row = (fill_r >= height_mb - 7'd1);
     assign fill_pair_end = fill_row_end & (fill_r[0] | fill_last_row);
-    assign read_pair_end = rd_en & (rd_k >= width_mb - 7'd1) & (rd_r[0] | (rd_r >= height_mb - 7'd1));
+    assign read_last = read_pair ? last_a1 : last_a0;
+    assign read_pair_end = rd_en & (ahead != 2'd0) & (rd_a == read_last);
 
     // Pairs taken in but not yet read to the end, at most two
     always_comb begin
@@ -110,7 +121,9 @@ module anchor_store (
         if (rst || bist_busy) begin
             fill_k <= '0;
             fill_r <= '0;
+            fill_a <= '0;
             fill_pair <= 1'b0;
+            rd_a <= '0;
             read_pair <= 1'b0;
             ahead <= '0;
             can_take <= 1'b0;
@@ -124,10 +137,28 @@ module anchor_store (
                 end else begin
                     fill_k <= fill_k + 7'd1;
                 end
+                fill_a <= fill_pair_end ? 8'd0 : fill_a + 8'd1;
                 fill_pair <= fill_pair ^ fill_pair_end;
+            end
+            if (rd_en) begin
+                rd_a <= read_pair_end ? 8'd0 : rd_a + 8'd1;
             end
             if (read_pair_end) begin
                 read_pair <= ~read_pair;
+            end
+        end
+    end
+
+    // address of each macro's last word, kept until the pair has been read
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            last_a0 <= '0;
+            last_a1 <= '0;
+        end else if (accept && fill_pair_end) begin
+            if (fill_pair) begin
+                last_a1 <= fill_a;
+            end else begin
+                last_a0 <= fill_a;
             end
         end
     end
@@ -159,7 +190,7 @@ module anchor_store (
             hold_data <= '0;
         end else if (accept) begin
             hold_pair <= fill_pair;
-            hold_addr <= {fill_r[0], fill_k};
+            hold_addr <= fill_a;
             hold_data <= anc_data;
         end
     end

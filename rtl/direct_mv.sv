@@ -11,13 +11,9 @@ module direct_mv (
     input  wire          clk,
     input  wire          rst,
     input  wire          start,
-    input  wire  [6:0]   mb_x,
-    input  wire  [6:0]   mb_y,
     input  wire  [7:0]   bfraction,
     input  wire          field_pol,
     output logic         anc_rd_en,
-    output logic [6:0]   anc_rd_k,
-    output logic [6:0]   anc_rd_r,
     // Reserved bits of the anchor word are not read
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire  [127:0] anc_rd_data,
@@ -46,8 +42,6 @@ module direct_mv (
 
     // Anchor read
     assign anc_rd_en = start;
-    assign anc_rd_k = mb_x;
-    assign anc_rd_r = mb_y;
 
     // Step counter
     logic [3:0] step;

@@ -992,8 +992,6 @@ module tavistock #(
     logic         src_rd_last;
     logic [63:0]  src_rd_data;
     logic         anc_rd_en;
-    logic [6:0]   anc_rd_k;
-    logic [6:0]   anc_rd_r;
     logic [127:0] anc_rd_data;
 
     src_buf u_src_buf (
@@ -1029,8 +1027,6 @@ module tavistock #(
         .width_mb      (width_mb),
         .height_mb     (height_mb),
         .rd_en         (anc_rd_en),
-        .rd_k          (anc_rd_k),
-        .rd_r          (anc_rd_r),
         .rd_data       (anc_rd_data),
         .words_done    (anc_words_done),
         .fill_room     (anc_fill_room),
@@ -1050,13 +1046,9 @@ module tavistock #(
         .clk              (gclk_direct),
         .rst              (rst),
         .start            (dir_start),
-        .mb_x             (mb_x),
-        .mb_y             (mb_y),
         .bfraction        (dir_bfraction),
         .field_pol        (dir_field_pol),
         .anc_rd_en        (anc_rd_en),
-        .anc_rd_k         (anc_rd_k),
-        .anc_rd_r         (anc_rd_r),
         .anc_rd_data      (anc_rd_data),
         .done             (dir_done),
         .dir_fwd_x        (dir_fwd_x),
