@@ -147,7 +147,7 @@ predictors for the two directions.
      - 1.1: the headend's channel of this MB (0 to 63), returned with its
        result. Reserved and ignored in 1.0.
 
-The block counts MB positions itself. After either reset, after memory BIST,
+The block counts MB positions itself. After ``rst_n``, after memory BIST,
 and after the last MB of a field (column ``WIDTH - 1`` of row ``HEIGHT - 1``)
 the next MB is column 0 of row 0. ``field_start`` must be 1 exactly on that MB.
 A descriptor whose ``field_start`` disagrees with the counted position is
@@ -199,7 +199,12 @@ Anchor vectors
 One beat per MB of the anchor field, in raster order, running on across rows
 and fields. The anchor beat for an MB must be sent at or before the
 descriptor of the MB at the same position, because that descriptor is not
-accepted until its anchor word is stored.
+accepted until its anchor word is stored. The MBs read the words in the
+order sent, one each, whatever ``GEOMETRY`` writes come between. The block
+takes words by pairs of rows, counted with the geometry in force as each
+word arrives, and takes a word of pair ``p`` only once every word of pair
+``p-2`` has been read, so it holds at most two pairs of rows that no MB has
+started.
 
 .. list-table::
    :header-rows: 1
@@ -338,22 +343,27 @@ The requester sets ``reg_addr``, ``reg_we`` and ``reg_wdata`` and then raises
 ``reg_ack`` with ``reg_rdata`` and ``reg_err`` valid, and holds them until
 ``reg_req`` falls, after which it lowers ``reg_ack``. A new request may be
 raised once ``reg_ack`` is low. Inputs are sampled on the rising edge of
-``reg_clk`` and outputs change only there.
+``reg_clk`` and outputs change only there. ``reg_clk`` may stop low between
+accesses while both resets are high.
 
 ``reg_err`` is 1 for an address that no register holds (all 16 bits must
 match a register's address), and for an access that was under way when the
 core reset asserted (see Resets). An access with ``reg_err`` set changes no
-register. Reserved bits and write-only fields read 0, and a write to a
-read-only register is ignored without an error. A write returns the
-register's previous value in ``reg_rdata``.
+register and returns read data 0. Reserved bits and write-only fields read 0,
+and a write to a read-only register is ignored without an error. A write
+returns the register's previous value in ``reg_rdata``.
 
-One access takes at least eleven ``reg_clk`` cycles: ``reg_ack`` rises six
-edges after the edge that samples ``reg_req`` high, and falls three edges after
-the edge that samples it low. These counts hold at every phase of ``reg_clk``
-against ``clk``. A write takes effect in the core at the third or fourth
-rising edge of ``clk`` after the ``reg_clk`` edge that samples ``reg_req``
-high, the synchronizer deciding which, so it is in place long before
-``reg_ack`` rises. A read returns the register as it stands at that edge.
+Without a core reset, one access takes at least eleven ``reg_clk`` cycles:
+``reg_ack`` rises six edges after the edge that samples ``reg_req`` high, and
+falls three edges after the edge that samples it low. These counts hold at
+every phase of ``reg_clk`` against ``clk``. An access that a core reset
+completes with ``reg_err`` can be shorter: ``reg_ack`` rises four to six edges
+after the sampling edge and falls one to three edges after the edge that
+samples ``reg_req`` low. A write takes effect in the core at the third or
+fourth rising edge of ``clk`` after the ``reg_clk`` edge that samples
+``reg_req`` high, the synchronizer deciding which, so it is in place long
+before ``reg_ack`` rises. A read returns the register as it stands at that
+edge.
 
 A request is not taken while the port or the core is leaving reset, and
 ``reg_ack`` then rises six edges after the edge that does take it. After
@@ -398,8 +408,9 @@ after that ``clk`` edge.
    * - 0x0014
      - ``MB_COUNT``
      - RO
-     - result packets sent since ``rst_n``, wrapping at 2^32; BIST and
-       ``reg_rst_n`` leave it counting
+     - result packets since ``rst_n``, each counted at the ``clk`` edge after
+       its last beat moves, wrapping at 2^32. BIST and ``reg_rst_n`` leave it
+       counting.
    * - 0x0100 + 0x20s
      - ``FIELD[s]``
      - RW
@@ -434,17 +445,22 @@ Writing 1 to ``CONTROL.bist_start`` starts memory BIST if the block is idle
 every fill stream at a column, MB or word boundary. Otherwise the start is
 refused: ``bist_refused`` is set and nothing else changes. An accepted start
 clears ``bist_done``, ``bist_pass``, ``bist_refused`` and ``BIST_FAIL`` and sets
-``bist_busy``. BIST runs March C- over all eleven macros at once, and
-``bist_busy`` is high for exactly 2,561 cycles (2,560 accesses and a last
-compare). At the end ``bist_busy`` clears, ``bist_done`` sets and
-``bist_pass`` is 1 if no macro failed.
+``bist_busy``. The start is judged on the state before the ``clk`` edge at
+which the write takes effect, where a descriptor taken at that edge counts and
+a fill beat does not. ``bist_busy`` rises at the next edge, and fill beats
+taken at either edge are discarded. BIST runs March C- over all eleven
+macros at once, and ``bist_busy`` is high for exactly 2,561 cycles (2,560
+accesses and a last compare). At the end ``bist_busy`` clears, ``bist_done``
+sets and ``bist_pass`` is 1 if no macro failed.
 
 While BIST runs every stream's ``_ready`` and ``res_valid`` are 0. Afterwards
 the contents of every macro are invalid and every counter behind the streams
 is back at its reset value: the next descriptor is column 0 of row 0 of a new
 field, and every fill stream (source, both windows, anchor) must start again
 from the beginning of that field, with none of the beats that were sent
-before the start.
+before the start. A descriptor or fill beat that is still offered when BIST
+starts waits and is taken as the first of the new field. While
+``bist_busy`` reads 1, its source may lower ``_valid`` or change the beat.
 
 Resets
 ------
@@ -460,21 +476,22 @@ Resets
      - 50 ns
      - Clears all core state: counters, queues, the held descriptor, MBs in
        flight, BIST and the registers of ``csr``. Every stream's ``_ready``
-       and ``res_valid`` go low within two ``clk`` edges of the assertion and
-       stay low until the fourth ``clk`` edge after the release. At that edge
+       goes low within two ``clk`` edges of the assertion and ``res_valid``
+       within three, and they stay low until the fourth ``clk`` edge after the release. At that edge
        ``src_ready``, ``fwin_ready`` and ``bwin_ready`` rise, and so does
        ``anc_ready`` if ``anc_valid`` was high in the cycle before it.
        ``desc_ready`` follows once the first MB's fills are stored. A beat
-       that moves at the first of the two edges after the assertion is lost
+       that moves at either of the two edges after the assertion is lost
        with the rest, so a source restarts its stream only after them. The
        register port keeps running.
    * - ``reg_rst_n``
      - 60 ns
      - Clears ``reg_port`` only. ``reg_ack`` and ``reg_err`` go low at the
-       first ``reg_clk`` edge after the assertion, and no new access starts
-       from that edge on. After the release the first request is taken at the
-       eighth ``reg_clk`` edge, so ``reg_ack`` stays low through the
-       thirteenth. The core and its registers keep running.
+       first ``reg_clk`` edge after the assertion. A request that the port
+       samples at that edge may still start, and a write then lands at most
+       once. None starts at a later edge. After the release the first request
+       is taken at the eighth ``reg_clk`` edge, so ``reg_ack`` stays low
+       through the thirteenth. The core and its registers keep running.
 
 Both minimum times include five ``reg_clk`` periods, so that the core's reset
 state is seen in the ``reg_clk`` domain and the synchronizers of both
@@ -532,25 +549,29 @@ Where requests meet
        used and a later one is not. A write whose third ``clk`` edge is the
        handshake edge, counted from the ``reg_clk`` edge that samples its
        request, may go either way.
-   * - register write to ``GEOMETRY`` while not idle
+   * - register write to ``GEOMETRY``
      - taken at once, as any write. Positions are counted on as each MB
        starts, so from the next MB start on rows and fields wrap at the new
        width and height. Each read pass issued afterwards replicates edges
        by the new width, even for an MB that started before. Anchor words
-       stored before the write keep the positions that the old width gave
-       them. Write it only while ``STATUS.idle`` is 1.
+       stored before the write are read by the MBs that follow, in the
+       order sent. Write it only while ``STATUS.idle`` is 1. In the middle
+       of a field, the new width and height must exceed the next MB's
+       column and row.
    * - ``bist_start`` while not idle
      - refused with ``bist_refused``; traffic goes on unchanged
+   * - ``bist_start`` while BIST runs
+     - ``STATUS.idle`` reads 1, so BIST starts again and runs 2,561 cycles
+       from the new start
    * - descriptor or fill beat while BIST runs
      - not accepted (``_ready`` low)
    * - register access during BIST
      - served normally
    * - request under way when ``rst_n`` asserts
-     - completes with ``reg_err`` = 1, no register change and read data 0,
-       if the reset asserts before ``reg_port`` takes the acknowledge (three
-       ``reg_clk`` cycles before ``reg_ack`` rises). In those last three
-       cycles ``reg_err`` may be 0 or 1; the access was done and the reset
-       then clears the register as any other.
+     - completes with ``reg_err`` = 1 if the reset asserts before ``reg_port``
+       takes the acknowledge (three ``reg_clk`` cycles before ``reg_ack``
+       rises). In those last three cycles ``reg_err`` may be 0 or 1; the
+       access was done and the reset then clears the register as any other.
    * - request raised while the core is in reset
      - not acknowledged until the core is out of reset, then served
        normally. The port sees the reset only two or three ``reg_clk`` edges

@@ -133,8 +133,8 @@ gain of 64, so that every phase and both directions share one datapath:
 The vertical filter runs first, on compensated pixels, and is rounded to 13
 bits; the horizontal filter then runs on those values::
 
-    v = sum over u of tap[fy][u] * c(X, W + u)       range -1785 to 18105
-    m = (v + 4) >>> 3                                range -224 to 2263
+    v = sum over u of tap[fy][u] * c(X, W + u)       range -2040 to 18360
+    m = (v + 4) >>> 3                                range -255 to 2295
     h = sum over t of tap[fx][t] * m(X + t)
     pred = clip((h + 256) >>> 9, 0, 255)
 
@@ -186,8 +186,8 @@ Direct vectors
 The co-located anchor word holds four vectors, each with its reference
 polarity, and an intra flag.
 
-1. Intra anchor: both direct vectors are (0, 0) and ``dir_pol`` is
-   ``field_pol``.
+1. Intra anchor: both direct vectors are (0, 0), and steps 2 to 4 are
+   skipped.
 2. Otherwise count the anchor vectors of polarity 1 (``n1``). The dominant
    polarity ``P`` is 1 for ``n1 >= 3``, 0 for ``n1 <= 1``, and ``field_pol``
    for ``n1 = 2``.
@@ -197,8 +197,9 @@ polarity, and an intra flag.
 4. With ``bf = bfraction`` of the MB's parameter set,
    ``DF = (bf * mv + 128) >>> 8`` and ``DB = ((bf - 256) * mv + 128) >>> 8``
    for each component.
-5. ``dir_pol = P``. The direct candidate is valid only if both vectors, after
-   the opposite-polarity offset for ``P``, lie within the reach.
+5. ``dir_pol`` is ``P``, or ``field_pol`` for an intra anchor. The direct
+   candidate is valid exactly when both vectors, after the opposite-polarity
+   offset for ``dir_pol``, lie within the reach.
 
 Memories
 --------
@@ -253,12 +254,17 @@ read wins, and ``win_fill`` holds the beat in a one-entry register with
 Anchor ping-pong
 ~~~~~~~~~~~~~~~~
 
-Anchor words are stored by pairs of MB rows: pair ``p`` (rows ``2p`` and
-``2p+1``, counted across fields since reset or BIST) goes to ``u_anchor_{p mod
-2}`` at address ``{r[0], k[6:0]}``. A field of odd height ends its last pair
-after one row. Pair ``p`` may be written once every MB of pair ``p-2`` has read
-its anchor word. MB ``m`` may start once anchor word ``m`` is stored, which
-the anchor stream's raster order makes a simple count.
+Anchor words are stored by pairs of MB rows: pair ``p`` (two rows, or the
+last row of a field of odd height alone) goes to ``u_anchor_{p mod 2}``, word
+``i`` of the pair at address ``i``. Rows and fields are counted across fields
+since reset or BIST as the words arrive, with the geometry in force at each
+word, so after a ``GEOMETRY`` write a pair can hold rows of either width.
+The address of each macro's last word is kept, and the reads walk the pairs
+in the order written, one word per MB, so MB ``m`` reads anchor word ``m``
+whatever ``GEOMETRY`` writes came between. Pair ``p`` may be written once
+every word of pair ``p-2`` has been read. MB ``m`` may start once anchor
+word ``m`` is stored, which the anchor stream's raster order makes a simple
+count.
 
 Source double buffer
 ~~~~~~~~~~~~~~~~~~~~
@@ -303,31 +309,36 @@ falls. Both synchronizers of ``csr`` and its edge detector reset to 1, so a
 request can run only after a low level has been seen since the core's reset,
 and a request held across a core reset never runs.
 
-``reg_port`` synchronizes the core's reset state. A request that is open at any
-time while that state shows reset completes with ``reg_err``: after taking the
+``reg_port`` synchronizes the core's reset state. A request that ``reg_port``
+has taken completes with ``reg_err`` if that state shows reset at any time
+from then until three cycles after the acknowledge: after taking the
 acknowledge and data, ``reg_port`` waits three more ``reg_clk`` cycles and
 returns ``reg_err`` if the core's reset state was seen in that time or since
-the request began. After ``reg_rst_n`` the port ignores a request until it has
-sampled ``reg_req`` low. The register port's own reset is released through
-``reset_sync`` and then passes two more ``reg_clk`` flops without asynchronous
-clear, so that its assertion reaches every flop of ``reg_port`` in the same
-cycle; ``reg_ack`` and ``reg_err`` are also held low by the synchronizer's
-output flop, and no access starts once that flop shows the reset.
+the port took the request. A request raised while that state shows reset is
+taken only after it clears. After ``reg_rst_n`` the port ignores a request
+until it has sampled ``reg_req`` low. The register port's own reset is
+released through ``reset_sync`` and then passes two more ``reg_clk`` flops
+without asynchronous clear, so that its assertion reaches every flop of
+``reg_port`` in the same cycle; ``reg_ack`` and ``reg_err`` are also held low
+by the synchronizer's output flop, and no access starts once that flop shows
+the reset.
 
 Each reset is asserted asynchronously at its pin and released through its
 own ``reset_sync``, whose two flops clear at once and set one after the other
 on the clock. A third, plain flop after them drives the reset tree, so every
-register sees the assertion at the same clock edge and no path runs from a
-reset pin to a register's data or to an output. Every functional flop has a
-synchronous reset. The extra flop also lets synthesis turn register enables
-into clock gates, which it refuses where a reset comes from an asynchronous
-clear. While ``rst_n``
-is asserted every root clock gate is forced open, so every flop sees its
-reset. In ``test_mode`` the reset synchronizers are bypassed, ``reg_port`` is
-clocked from ``clk`` through ``clock_mux``, and ``scan_en`` opens every clock
-gate, so shift runs on one clock at 100 MHz. Scan is full, on 16 chains of
-lengths within 5% of each other, stitched by location after placement; the
-synchronizers' asynchronous flops stay off the chains.
+register sees the assertion at the same clock edge. The plain flop samples the
+synchronizer's second flop, which the pin clears at once, or in ``test_mode``
+the pin itself, so an assertion within its setup time is seen one edge later.
+No other path runs from a reset pin to a register's data or to an output.
+Every functional flop has a synchronous reset. The extra flop also lets
+synthesis turn register enables into clock gates, which it refuses where a
+reset comes from an asynchronous clear. While ``rst_n`` is asserted every root
+clock gate is forced open, so every flop sees its reset. In ``test_mode`` the
+reset synchronizers are bypassed, ``reg_port`` is clocked from ``clk`` through
+``clock_mux``, and ``scan_en`` opens every clock gate, so shift runs on one
+clock at 100 MHz. Scan is full, on 16 chains of lengths within 5% of each
+other, stitched by location after placement; the synchronizers' asynchronous
+flops stay off the chains.
 
 Clock gating
 ------------

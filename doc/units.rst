@@ -162,10 +162,10 @@ anchor_store
    * - ``width_mb[6:0]``, ``height_mb[6:0]``
      - in
      - geometry
-   * - ``rd_en``, ``rd_k[6:0]``, ``rd_r[6:0]``
+   * - ``rd_en``
      - in
-     - read the anchor word of the MB at column ``k``, row ``r``; reads come
-       in MB order, one per MB
+     - read the next anchor word in the order stored; reads come in MB
+       order, one per MB
    * - ``rd_data[127:0]``
      - out
      - the cycle after ``rd_en``
@@ -193,10 +193,10 @@ direct_mv
    * - ``start``
      - in
      - pulse at MB start
-   * - ``mb_x[6:0]``, ``mb_y[6:0]``, ``bfraction[7:0]``, ``field_pol``
+   * - ``bfraction[7:0]``, ``field_pol``
      - in
      - stable from ``start`` until ``done``
-   * - ``anc_rd_en``, ``anc_rd_k[6:0]``, ``anc_rd_r[6:0]``, ``anc_rd_data[127:0]``
+   * - ``anc_rd_en``, ``anc_rd_data[127:0]``
      - out, in
      - the anchor read
    * - ``done``

@@ -23,9 +23,10 @@ module reset_sync (
     end
 
     // A plain flop drives the reset tree, so every flop sees the assertion in
-    // the same cycle and no path runs from the pin to a register's data. In
-    // test mode the pin reaches it directly and the two flops above, which
-    // stay off the chains, are bypassed.
+    // the same cycle. It samples held_n, which the pin clears at once, so an
+    // assertion within its setup time is seen one edge later. In test mode
+    // the pin reaches it directly and the two flops above, which stay off the
+    // chains, are bypassed.
     always_ff @(posedge clk) begin
         released_n <= test_mode ? rst_n_in : held_n;
     end
