@@ -57,6 +57,8 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+# timing repair must leave every port its buffer
+export FLOW_KEEP_PORT_BUFFERS = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.66

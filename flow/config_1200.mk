@@ -7,9 +7,6 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
 export SDC_FILE = $(PROJECT_DIR)/constraints/tavistock_1200_func.sdc
 export FLOW_SDC = $(SDC_FILE)
 
-# placement: timing repair must leave every input port its buffer
-export FLOW_KEEP_PORT_BUFFERS = 1
-
 # SLVT joins the libraries, so that repair can swap the slowest cells of a
 # late path; the share stays under the specification's 28% (make check-slvt)
 export ASAP7_USE_VT = LVT RVT SLVT

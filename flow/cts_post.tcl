@@ -41,6 +41,9 @@ foreach bterm [$block getBTerms] {
     }
     if {!$ok} {
         lappend unbuffered [$bterm getName]
+        foreach pin $pins {
+            puts "cts: [$bterm getName] meets [[$pin getInst] getName] ([[[$pin getInst] getMaster] getName])"
+        }
     }
 }
 if {[llength $unbuffered]} {

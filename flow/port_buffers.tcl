@@ -12,8 +12,9 @@ proc is_buffer {master} {
     regexp {^(BUF|HB)} [$master getName]
 }
 
-# The speed grade's timing repair takes out port buffers that don't pay, so
-# there the existing ones are kept as well (FLOW_KEEP_PORT_BUFFERS)
+# Timing repair takes out port buffers that don't pay and rebuffers port
+# nets, so the existing buffers and every port's own net are kept as well
+# (FLOW_KEEP_PORT_BUFFERS)
 set keep_existing [expr {[info exists ::env(FLOW_KEEP_PORT_BUFFERS)] && $::env(FLOW_KEEP_PORT_BUFFERS)}]
 
 set added 0
@@ -30,6 +31,7 @@ foreach bterm [$block getBTerms] {
     if {[llength $loads] == 1 && [is_buffer [[[lindex $loads 0] getInst] getMaster]]} {
         if {$keep_existing} {
             set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
+            set_dont_touch [get_nets [$net getName]]
         }
         continue
     }
@@ -45,6 +47,9 @@ foreach bterm [$block getBTerms] {
     set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
         -buffer_name ${base}_port_buffer -net_name ${base}_buffered -location [list $x $y]]
     set_dont_touch $buffer
+    if {$keep_existing} {
+        set_dont_touch [get_nets [[$bterm getNet] getName]]
+    }
     puts "port_buffers: $name drove [llength $loads] pins, now [get_name $buffer]"
     incr added
 }
@@ -63,6 +68,7 @@ if {$keep_existing} {
         set pins [$net getITerms]
         if {[llength $pins] == 1 && [[lindex $pins 0] isOutputSignal] && [is_buffer [[[lindex $pins 0] getInst] getMaster]]} {
             set_dont_touch [get_cells [[[lindex $pins 0] getInst] getName]]
+            set_dont_touch [get_nets [$net getName]]
             incr kept
             continue
         }
@@ -74,6 +80,7 @@ if {$keep_existing} {
         set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports $name] \
             -buffer_name ${base}_port_buffer -net_name ${base}_unbuffered -location [list $x $y]]
         set_dont_touch $buffer
+        set_dont_touch [get_nets [[$bterm getNet] getName]]
         incr output_added
     }
     puts "port_buffers: $kept output buffers kept, $output_added added"
