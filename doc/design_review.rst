@@ -314,7 +314,7 @@ they ran or computed.
        79.692 um) and 520 out of order.
      - high
      - Every signal pin is placed where 1.0's final layout has it
-       (``flow/pins_1200.tcl``, generated from 1.0's DEF by
+       (``flow/pins_released.tcl``, generated from 1.0's DEF by
        ``scripts/copy_pins.py``). With those pins the free placement put
        the result queue on the west side, and ``res_ready`` missed by 77 ps
        after the tree, so the queue is held in a region by its pins on the
@@ -550,3 +550,64 @@ from the work order, rows 46 to 53 from the readers.
        faults, views, own checks and a release target.
      - ``make compact-signoff``, ``make release``
 
+
+Anchor store and quarter load
+-----------------------------
+
+These cases were found after release 1.3 had been signed off. Each is fixed
+on every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 54
+     - With fields of one row, ``GEOMETRY`` at 7 x 1 and the anchor words
+       of MBs 0 to 20 sent, the block stores MBs 7 to 20 two row pairs
+       ahead. Written to 4 x 1 while idle, MB 11 reads the word of MB 14,
+       since each word was placed at the position that the old width gave
+       it and read at the new width's. Widening from 4 to 6 makes MBs 8
+       and 9 read addresses that no word was written to. No error is
+       reported.
+     - high
+     - Each pair's words are written to addresses 0 up in the order they
+       arrive, the address of each macro's last word is kept, and the reads
+       walk the pairs in the same order, so MB ``m`` reads word ``m``
+       whatever the geometry. Rows still end by the geometry in force when
+       a word arrives, which only decides how the words are grouped into
+       pairs.
+     - ``direct`` (its last part narrows 7 x 1 to 4 x 1 and, after BIST,
+       widens 4 x 1 to 6 x 1, with two row pairs stored ahead each time;
+       the RTL before the fix fails it from packet 75)
+   * - 55
+     - The ``quarter`` run released a descriptor every 512 cycles, 22% of
+       the full load of one MB every 114 cycles, so the share reported as
+       quarter load was taken at 22%.
+     - medium
+     - The run releases a descriptor every 456 cycles, four full-load MB
+       periods.
+     - ``quarter``, the own power check on each final netlist
+   * - 56
+     - With the fixed RTL, timing repair after the tree took out the port
+       buffers of five result outputs and drove ``scan_en`` through an
+       inverter, on 1.0 and the compact derivative.
+     - medium
+     - Every level keeps its port buffers and their port nets out of
+       repair, as the speed grade already kept its buffers.
+     - the tree stage's port check (``flow/cts_post.tcl``)
+   * - 57
+     - Laid out again with the fixed RTL, 1.0 placed its pins from its own
+       placement: 628 pins moved and 518 changed their order against the
+       released abstract, which the speed grade copies and the derivative
+       follows, so sign-off's ``frozen`` failed on the grade.
+     - high
+     - Every level places each signal pin where release 1.0's first layout
+       has it (``flow/pins_released.tcl``), so all four keep the released
+       abstract's pins and order.
+     - sign-off ``frozen`` on 1.1 (pins and placement), the speed grade
+       (pins and order) and the derivative (order), each against 1.0

@@ -34,7 +34,9 @@ export FLOW_SCAN_FREE = 1
 # um, 4,157 sites by 554 rows, with four rows of margin to the die.
 export DIE_AREA = 0 0 226.638 151.74
 export CORE_AREA = 1.08 1.08 225.558 150.66
-export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+# pins: each signal pin where release 1.0's first layout put it (pins.tcl
+# placed them), so that every level keeps that abstract
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins_released.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 0
 

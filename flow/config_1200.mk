@@ -11,8 +11,5 @@ export FLOW_SDC = $(SDC_FILE)
 # late path; the share stays under the specification's 28% (make check-slvt)
 export ASAP7_USE_VT = LVT RVT SLVT
 
-# 1.0's pins, each where 1.0's final layout has it, so that the abstracts match
-export FOOTPRINT_TCL = $(FLOW_DIR)/pins_1200.tcl
-
 # floorplan: the result queue is held beside its pins on the east edge
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post_1200.tcl

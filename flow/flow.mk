@@ -49,7 +49,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # scripts of each stage, so that a change redoes that stage and the later ones
-FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,scan_swap.tcl floorplan_post_1200.tcl pins.tcl pins_1200.tcl pins_compact.tcl \
+FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,scan_swap.tcl floorplan_post_1200.tcl pins_released.tcl pins_compact.tcl \
     floorplan.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl port_buffers.tcl place_report.tcl)
 CTS_SCRIPTS := $(addprefix $(FLOW_MK_DIR)/,cts_pre.tcl cts_post.tcl modes.tcl) $(FUNC_SDC) $(SHIFT_SDC)

@@ -1,4 +1,5 @@
-# Pin placement from the data flow
+# Pin placement from the data flow. It placed release 1.0's pins, which
+# pins_released.tcl now holds; the flow last ran it at commit 5c8a56c.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

@@ -14,8 +14,8 @@ gds = "build/eco/final/tavistock.gds"
 start = "build/flow/final/tavistock.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_desc_in.channel[*", "u_seq.info_channel[*", "u_ranker.channel[*",
-          "_060021_", "_060022_", "_060023_", "_060024_", "_060025_", "_060026_",
-          "_060283_", "_060284_", "_060285_", "_060286_", "_060287_", "_060288_"]
+          "_059649_", "_059650_", "_059651_", "_059652_", "_059653_", "_059654_",
+          "_059908_", "_059909_", "_059910_", "_059911_", "_059912_", "_059913_"]
 reason = "the eighteen channel flops are new sinks of their neighbours' clock gates; the twelve cells that gave the result queue's channel bits their constant 0 are swept, since the channel now drives those bits"
 
 # Bounds: twice what synthesis of the patch gives, 71 cells more than the
