@@ -47,8 +47,7 @@ compact-ci:
 	$(MAKE) --no-print-directory compact-early
 
 # The flow's DRC deck on the pin window of the west edge that sign-off's
-# sampled drc missed in its first 27 draws on the derivative (seeds 90, 99
-# and 101 drew it later), against two neighbours that passing runs checked
+# default draw leaves out on the derivative, against two neighbours
 COMPACT_FINAL := $(COMPACT_BUILD)/flow/final
 COMPACT_UNDRAWN := 0,12:0,11:0,10
 .PHONY: check-compact-undrawn-windows

@@ -435,18 +435,18 @@ from the work order, rows 46 to 53 from the readers.
      - medium
      - The layouts run side by side, and the release bars run in two lanes
        (1.0 then 1.1, the grade then the derivative) beside the own checks.
-       The release run of commit 11ab4e5 took 137 minutes: 6 for the four
-       layouts, then lanes of 72 plus 57 and 72 plus 58 minutes.
-     - the four-level release run (runs/23_release.rst)
+       The release run of commit 958c4df took 147 minutes: 6 for the four
+       layouts, then lanes of 72 plus 67 minutes each.
+     - the four-level release run (runs/26_release.rst)
    * - 42
      - A die goal that is missed would leave the derivative open at
        release.
      - medium
      - The derivative's die is 27,451 um2 against 27,500, and sign-off's
-       goals check judges it. In the release run of commit 11ab4e5,
+       goals check judges it. In the release run of commit 958c4df,
        ``goals`` passed 3 of 3 on the derivative (``die_area_um2: 27451 (at
        most 27500)``), and the level gave ``SIGNOFF PASS``.
-     - the release run (``goals``, runs/23_release.rst)
+     - the release run (``goals``, runs/26_release.rst)
    * - 43
      - A smaller die has fewer DRC windows (21 x 14 = 294) and sign-off
        draws at least 59 of them a run, so 1.2's share (65%) needs several
@@ -500,8 +500,8 @@ from the work order, rows 46 to 53 from the readers.
        keep a pipe inside its band.
      - medium
      - None in the floorplan. Measured on the routed layouts
-       (``make read-wires``), the longest read net is 92.3 um on the
-       derivative and 85.5 um on 1.0 (85.5 um contradicts 1.0's own plan
+       (``make read-wires``), the longest read net is 75.0 um on the
+       derivative and 71.5 um on 1.0 (71.5 um contradicts 1.0's own plan
        figure). Every read path meets timing at SS with the macros'
        typical views derated.
      - ``make read-wires``, sign-off ``slack``

@@ -7,8 +7,8 @@ north edges and its supplies on M9 straps over the whole block. ``make views``
 builds every view from the routed layout into ``build/views/``, checks them
 and writes the block's figures to ``build/views/reports/figures.txt``. Every
 layout and timing figure in this document is taken from that report, as
-``make views`` wrote it on the final layout in the clean checkout of commit
-efd60c6 that ``make release`` ran on.
+``make views`` wrote it for the layouts of commit 958c4df, which ``make
+release`` rebuilt to the same DEFs on a clean checkout.
 
 Release 1.1 is an ECO on that layout, and ``make eco-views`` builds its
 views into ``build/eco/views/``. Its ports, pins, pin order and outline are
@@ -17,44 +17,37 @@ they are. The six inputs ``desc_data[127:122]`` now carry the channel and
 have timing arcs to ``clk`` in the models, with the budget of the other
 descriptor bits, and ``res_data`` bits [51:46] carry it back in beat 3.
 The grid, the feed points and the drop are those of 1.0 within rounding.
-The ECO's new wires, and released wires that the router moved beside them,
-couple to clock nets that the ECO did not change (``clknet_0__014014_``
-gains 0.16 fF, 0.11 fF of it to one new net), so the capture clock of one
-scan hop (``u_mv_cost.half_cost[0][6]`` to ``u_res_out.entry[1][221]``)
-arrives 0.21 ps later and its launch clock 0.05 ps later than on 1.0, and
-its hold fell to +13.6 ps against the +13.8 ps that 1.0 handed over. The
-ECO's third round (``eco/floor.tcl``) puts a delay buffer before every
-register input under 1.0's figure, which was that one input, so the 1.1
-views give +14.6 ps as the worst internal hold at FF in both modes
-(``runs/16_eco_hold_floor.rst``), and the top can take 1.0's allowance
-for 1.1. The worst port hold (+13.1 ps, shift mode) moved
-because the port budgets' reference pin is the register whose arrival lies
-nearest the mean, and the ECO's 0.06 ps shift of the mean picked another
-one; mode for mode, func mode went from +13.3 to +14.3 ps and shift mode
-from +14.5 to +13.1 ps. The path's own data and clock arrivals moved by
-less than 0.1 ps, so the third round leaves ports alone, and 1.1's port
-hold margin at FF is +13.1 ps as sign-off reads it. The figures below are
-those of 1.0; the 1.1 ones
-are in ``build/eco/views/reports/figures.txt`` and the README.
+The ECO adds 98 cells, removes 12 and reroutes 168 nets, and it moves or
+resizes none of 1.0's cells. On the 1.1 views ``clk`` arrives 295.6, 215.3
+and 170.2 ps after the pin at SS, TT and FF, within 0.1 ps of 1.0's, and the
+port budgets refer to the same register clock pin as on 1.0. The worst
+internal hold at FF is +15.5 ps in both modes, on the same scan hop as on
+1.0, and sign-off reads the same worst setup and hold slacks on both
+(+30.8 ps at SS, +15.8 ps at FF), so the top can take 1.0's allowance for
+1.1. The figures below are those of 1.0; the 1.1 ones are in
+``build/eco/views/reports/figures.txt`` and the README.
 
 The speed grade 1200 (release 1.2) is 1.1's function laid out anew for
 ``clk`` at 833.3 ps, and ``make g1200-views`` builds its views into
 ``build/g1200/views/``. It keeps 1.0's die, outline, pins, pin order and
 grid, so its abstract takes 1.0's place in the chip floorplan and the
-routes to it stay. Its timing is its own. On its views ``clk`` arrives
-241.3, 182.5 and 150.3 ps after the pin at SS, TT and FF (skew 30.1, 23.9
-and 24.2 ps), against 342.6, 242.1 and 185.7 ps on 1.0, and ``reg_clk``
-136.8, 96.8 and 74.2 ps. A chip that changes grade must balance its clock
-to the grade's arrivals again, or every ``clk`` input of the block loses
-about 100 ps of setup at SS. The SS model gives ``clk`` a minimum period of
-825.2 ps. Inside the block the worst setup slack at SS is +8.1 ps and the
-worst hold slack at FF +16.1 ps (``u_pred_buf.words[18][108]`` to
-``u_pred_buf.words[19][108]``, a scan hop), which is the internal hold
-margin that the grade hands over. In the release run of commit 04853d9 it
-draws 143.7 mW in sign-off's power (the macros' allowances scaled to
-6.0, 8.4 and 3.6 mW), and the static drop at that load is 1.89% (13.2 mV)
-on VDD and 1.75% (12.2 mV) on VSS, under the specification's 2.4% on 1.0's
-grid.
+routes to it stay. Its abstract also obstructs the SLVT implant layers
+(SLVTN, SLVTP), which its cells use. Its timing is its own. On its views
+``clk`` arrives 245.4, 185.2 and 152.7 ps after the pin at SS, TT and FF
+(skew 23.7, 19.4 and 18.0 ps), against 295.5, 215.2 and 170.1 ps on 1.0,
+and ``reg_clk`` 131.7, 94.1 and 73.0 ps. A chip that changes grade must
+balance its clock to the grade's arrivals again, or every ``clk`` input of
+the block loses about 50 ps of setup at SS. The SS model gives ``clk`` a
+minimum period of 822.1 ps. Inside the block the worst setup slack at SS is
++11.2 ps and the worst hold slack at FF +14.9 ps in both modes
+(``u_fpipe.u_compensate.product[8][15]`` to
+``u_fpipe.u_compensate.compensated[24]``, a scan hop), which is the
+internal hold margin that the grade hands over. Sign-off, with its own
+extraction, reads +16.7 ps of setup at SS and +13.0 ps of hold at FF, the
+latter into a write-data pin of ``u_bwin_p0_odd``. Sign-off's power for the
+grade is 143.7 mW (the macros' allowances scaled to 6.0, 8.4 and 3.6 mW),
+and the static drop at that load is 1.94% (13.6 mV) on VDD and 1.77%
+(12.4 mV) on VSS, under the specification's 2.4% on 1.0's grid.
 
 The compact derivative (release 1.3) is 1.1's function at 1.0 GHz laid
 out anew in a smaller die, and ``make compact-views`` builds its views into
@@ -68,20 +61,24 @@ but the pins stand at new places: the 606 west pins from y = 16.524 to
 149.964 um. Its supplies are M9 straps at 1.0's pitch, fed in sign-off
 from twelve bumps in a 4 by 3 checkerboard at 50 um (x = 26.47 to 176.47
 um, y = 17.64 to 117.64 um), which the top's bump plan must match. On its
-views ``clk`` arrives 339.8, 239.7 and 183.7 ps after the pin at SS, TT
-and FF (skew 39.3, 29.7 and 27.0 ps), close to 1.0's 342.6, 242.1 and
-185.7 ps, and ``reg_clk`` 191.4, 130.8 and 96.6 ps. The worst setup
-slack inside the block is +41.1 ps at SS and the worst hold slack at FF
-+14.2 ps in both modes (a scan hop into ``u_fpipe.u_horizontal.saved[83]``),
-which is the internal hold margin it hands over. Its sign-off draws
-119.4 mW with 1.63% of static drop on VDD and 1.64% on VSS
-(runs/21_compact_layout.rst).
+views ``clk`` arrives 342.3, 242.0 and 185.6 ps after the pin at SS, TT
+and FF (skew 35.8, 23.8 and 21.1 ps), against 1.0's 295.5, 215.2 and
+170.1 ps, so a chip that takes the derivative must balance its clock to
+these arrivals. ``reg_clk`` arrives 182.1, 124.9 and 92.8 ps. The worst
+setup slack inside the block is +70.7 ps at SS. The worst hold slack at FF
+is +16.3 ps in functional mode (``u_seq.info_seq_error`` to
+``u_ranker.seq_error``) and +16.6 ps in shift mode (a scan hop into
+``u_fpipe.u_vertical.g_lane[2].outer_term[5]``), and the former is the
+internal hold margin it hands over. Sign-off reads +75.2 ps of setup at SS
+and +15.8 ps of hold at FF, the latter into a write-data pin of
+``u_anchor_1``. Its sign-off draws 119.7 mW with 1.74% (12.2 mV) of static
+drop on VDD and 1.85% (13.0 mV) on VSS.
 
 Outline and pins
 ----------------
 
 The core is 224.478 x 149.580 um (554 rows of 4,157 sites) and sits 1.080 um
-inside the die. It holds 66,206 standard cells (10,527.6 um2) besides taps and
+inside the die. It holds 65,524 standard cells (10,460.7 um2) besides taps and
 fillers, and the eleven memories (8,661.0 um2) stand along the north and
 south edges and in the north-east corner. Signals are routed on M2 to M7, and
 M8 and M9 carry only the grid. The abstract obstructs M1 to M9 and the four
@@ -218,7 +215,7 @@ Power and drop
 --------------
 
 The power figures below come from the project's own power check
-(``make check-power``) on the release layout of commit efd60c6. It runs the final netlist
+(``make check-power``) on the layout of commit 958c4df. It runs the final netlist
 through the testbench without cell delays, dumps its activity inside the
 windows of the ``workload``, ``quarter`` and ``idle`` runs, and reads it into
 OpenSTA with the routed parasitics at the typical corner (TT, 0.7 V, 25 C).
@@ -235,27 +232,27 @@ typical Liberty states, which hardly moves with activity.
      - macros (Liberty), mW
      - total, mW
    * - full load (``workload``, one MB every 114 cycles)
-     - 20.84
-     - 7.59
+     - 20.59
+     - 7.68
      - 33.72
-     - 62.16
-   * - quarter load (``quarter``, one MB every 512 cycles)
-     - 4.88
-     - 2.28
+     - 61.99
+   * - quarter load (``quarter``, one MB every 456 cycles)
+     - 5.39
+     - 2.54
      - 33.70
-     - 40.86
+     - 41.64
    * - idle (``idle``, no descriptors, buffers full)
      - 0.08
-     - 0.53
+     - 0.56
      - 33.70
-     - 34.31
+     - 34.33
 
-Idle and quarter load draw 2.1% and 25.2% of the standard cells' power at
+Idle and quarter load draw 2.2% and 28.1% of the standard cells' power at
 full load, against the specification's 15% and 40%.
 
-Sign-off judges the drop at 119.1 mW, the power of its own analysis of the
-workload window. That figure counts the standard cells (28.1 mW, of which
-7.5 mW is the clock network), the macros' Liberty power and, on top of it,
+Sign-off judges the drop at 119.0 mW, the power of its own analysis of the
+workload window. That figure counts the standard cells (28.0 mW, of which
+7.6 mW is the clock network), the macros' Liberty power and, on top of it,
 the specification's fixed 5, 7 and 3 mW for each ``fakeram_256x64``,
 ``fakeram_256x128`` and ``fakeregfile_64x64`` (91.0 mW for the eleven macros
 together). The memories are therefore counted twice, which makes the drop
@@ -266,25 +263,24 @@ feed points of ``power_sources.toml``.
    :header-rows: 1
 
    * - rail
-     - drop at 119.1 mW
+     - drop at 119.0 mW
      - scaled to 1.25 times full load
      - specification
      - worst place
    * - VDD
      - 1.57% (11.0 mV)
-     - 1.97%
+     - 1.96%
      - 3%
      - ``u_src`` (161.1, 15.0 um)
    * - VSS
-     - 1.20% (8.4 mV)
-     - 1.50%
+     - 1.36% (9.5 mV)
+     - 1.70%
      - 3%
-     - clock buffer at (98.7, 150.1 um)
+     - buffer ``rebuffer2845`` at (94.7, 1.6 um)
 
 A static drop scales with the current, so the scaled column is the measured
-drop times 1.25. These figures come from the whole sign-off run and the own
-checks of ``make release`` on commit efd60c6, whose run record is the
-Release run among the run records.
+drop times 1.25. These figures come from the sign-off and the own checks of
+the layouts of commit 958c4df.
 
 Memory accesses
 ---------------
@@ -313,7 +309,7 @@ ping-pong. A run whose streams are slower lands fills later than counted, and
 the check then fails rather than passes.
 
 The table gives reads and writes per MB of the window. The measured counts
-are those of ``make check-enables`` on the final netlist of commit efd60c6.
+are those of ``make check-enables`` on the final netlist of commit 958c4df.
 The model's counts are those that the check prints for the same netlist with
 the current reference model.
 
@@ -413,41 +409,41 @@ runs from the earliest early arrival to the latest late one.
    * - ``clk``
      - west
      - 1.0 ns
-     - 342.6 / 242.1 / 185.7 ps
-     - 13,078 pins, 290.6 to 395.3 ps
-     - 43.3 / 29.2 / 24.8 ps
+     - 295.5 / 215.2 / 170.1 ps
+     - 13,110 pins, 257.3 to 334.3 ps
+     - 27.2 / 21.6 / 21.9 ps
    * - ``reg_clk``
      - north
      - 10 ns
-     - 183.2 / 125.3 / 92.5 ps
-     - 98 pins, 155.3 to 209.3 ps
-     - 18.8 / 13.5 / 10.1 ps
+     - 152.1 / 106.6 / 81.2 ps
+     - 98 pins, 129.3 to 175.1 ps
+     - 18.6 / 12.8 / 10.1 ps
 
 The memories are not counted as registers. Their twelve clock pins see
-``clk`` from 317.4 to 383.6 ps at SS, the latest being ``u_fwin_p0_odd``. In
+``clk`` from 269.2 to 329.5 ps at SS, the latest being ``u_bwin_p0_even``. In
 scan shift every flop runs on ``clk`` at 100 MHz, the register port's 98
 included, with the same arrivals as in functional mode.
 
-The models hold the tree as their clock tree delay, 295.9 to 364.6 ps on
-``clk`` and 157.0 to 192.4 ps on ``reg_clk`` at SS, at the smallest input
+The models hold the tree as their clock tree delay, 260.5 to 306.5 ps on
+``clk`` and 129.7 to 159.9 ps on ``reg_clk`` at SS, at the smallest input
 slew of their tables.
 OpenSTA adds it only under propagated clocks, so the top must time the block
 with ``set_propagated_clock``. The SS model gives ``clk`` a minimum period of
-957.0 ps.
+976.2 ps.
 
-Inside the block the worst setup slack at SS is 43.0 ps in functional mode,
-and the worst hold slack at FF is 13.8 ps in both modes, each between two
-registers. These come from the flow's own parasitics, and sign-off, which
-extracts them again, finds a few picoseconds more or less.
+Inside the block the worst setup slack at SS is 23.8 ps in functional mode,
+and the worst hold slack at FF is 15.5 ps in both modes, each between two
+registers. These come from the flow's own parasitics. Sign-off extracts them
+again and reads 30.8 ps of setup at SS and 15.8 ps of hold at FF.
 
-The 13.8 ps of hold is the internal margin that the block hands over. The
-flow repairs hold to 18 ps, which sign-off reads as about 13 ps, and a chip's
+The 15.5 ps of hold is the internal margin that the block hands over. The
+flow repairs hold to 18 ps, which sign-off reads as about 16 ps, and a chip's
 flat timing typically reads a block's internal hold 4 to 6 ps worse than the
-block alone, so about 8 ps would remain at the top. The worst hold paths are
+block alone, so about 10 ps would remain at the top. The worst hold paths are
 scan-chain hops from one flop's output to the next flop's scan input (SI),
 with no logic between them, only a wire or a hold buffer, and functional mode
-still times them for hold (``u_mv_cost.half_cost[0][6]`` to
-``u_res_out.entry[1][221]`` is the worst in the report).
+still times them for hold (``u_sad.accumulator[8][11]`` to
+``u_sad.sads[141]`` is the worst in the report).
 
 Port budgets
 ------------
@@ -457,7 +453,7 @@ from the clock pin. A top that clocks its port registers from the same root
 must therefore give them the block's insertion delay from the table above,
 or the budgets shrink by that much. The constraints among the views refer
 each port to one register clock pin, which lies 1.0 ps after the mean on
-``clk`` and 0.2 ps before it on ``reg_clk`` at SS. The block was closed with
+``clk`` and 0.8 ps before it on ``reg_clk`` at SS. The block was closed with
 a ``BUFx4_ASAP7_75t_R`` driving each of its 654 inputs and 10 fF on each of
 its 120 outputs.
 
@@ -515,14 +511,14 @@ Resets, which also says what each reset clears.
    * - ``rst_n``
      - 50 ns
      - ``clk``
-     - setup -256.6 ps, hold 328.6 ps
-     - recovery slack 936.2 ps at SS against a bound of 1000 ps, no hold
+     - setup -228.6 ps, hold 284.4 ps
+     - recovery slack 964.6 ps at SS against a bound of 1000 ps, no hold
        check
    * - ``reg_rst_n``
      - 60 ns
      - ``reg_clk``
-     - setup 8.7 ps, hold 197.8 ps
-     - setup slack 4,489.7 ps at SS, hold slack 24.4 ps at FF
+     - setup 18.5 ps, hold 153.9 ps
+     - setup slack 4,512.9 ps at SS, hold slack 19.4 ps at FF
 
 The path from ``rst_n`` to its synchronizer is bounded to one core period and
 has no hold check, since the synchronizer makes the release safe. The models
@@ -537,7 +533,7 @@ stays. In scan shift both resets are held high and have no timing.
 Scan
 ----
 
-Scan is full, on 16 chains of 822 or 823 flops (13,161 in all), stitched by
+Scan is full, on 16 chains of 824 or 825 flops (13,193 in all), stitched by
 location. ``scan_in[n]`` enters on the west edge and ``scan_out[n]`` leaves on
 the east. In functional use ``scan_en`` and ``test_mode`` must be tied to 0.
 For test, ``test_mode`` at 1 bypasses the reset synchronizers and clocks the
@@ -596,7 +592,7 @@ constraints without the input driving cell, because that cell would
 otherwise be counted into every arc. The models include the block's own
 on-chip variation (5% on cells and wires, 10% on the memories), so the top
 should not derate the block's arcs again. Their area attribute is
-19,012.565 um2 at every corner, far below the outline, so the size must be
+18,945.701 um2 at every corner, far below the outline, so the size must be
 taken from the abstract.
 
 ``make views`` fails unless every view is present and these hold: the

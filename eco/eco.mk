@@ -94,9 +94,11 @@ $(ECO_RESULTS)/3_eco_repair.odb: $(STAMP_DIR)/eco_repair.sha
 	@if grep -E '$(PNR_UNMATCHED)|$(PNR_DROPPED)' $(ECO_LOGS)/2_eco_repair.log; then \
 	    echo "eco: a constraint names nothing"; rm -f $@; exit 1; fi
 
-# third round: hold that the ECO's wiring took from released paths. The floor
-# is release 1.0's worst internal hold at the fast corner, as its views hand
-# it over (13.751 ps); the round fails unless every register input meets it.
+# third round: hold that the ECO's wiring took from released paths. The
+# floor is the worst internal hold at the fast corner that 1.0's views handed
+# over before the anchor repair (13.751 ps); 1.0 now hands over 15.47 ps and
+# 1.1 the same, so the round adds no buffer. It fails unless every register
+# input meets the floor.
 ECO_HOLD_FLOOR_PS := 13.75
 $(eval $(call stamp_rule,eco_floor,$(ECO_RESULTS)/3_eco_repair.odb $(FLOW_CONFIG) $(ECO_ROOT)/floor.tcl,eco floor $(ECO_HOLD_FLOOR_PS)))
 
@@ -167,9 +169,9 @@ eco-equivalence-final: eco-gds
 	    EQUIV_FINAL_DESIGN=$(PROJECT_DIR)/eco/design.json EQUIV_FINAL_HINTS=$(ECO_SYNTH)/hints \
 	    FINAL_EQUIV_DIR=$(ECO_BUILD)/equivalence_final
 
-# The flow's DRC deck on touched window (0,12), which sign-off's sampled drc
-# missed in 161 draws before seed 1125, against its neighbours that passing
-# runs checked
+# The flow's DRC deck on window (0,12), which holds some of the ECO's port
+# buffers and which sign-off's default draw leaves out, against two
+# neighbours
 .PHONY: check-eco-undrawn-window
 check-eco-undrawn-window: eco-gds
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/drc_window.py --gds $(ECO_FINAL)/$(TOP).gds \

@@ -22,3 +22,5 @@ run,date,commit or tree state,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,D
 22_compact_signoff,2026-12-24,3e5dd92 layout (main tree; record at 3c5b2c8),release bars,0.045,0.000,0.014,0 short (3 over derated),0,10316,"compact derivative: whole sign-off 30 passed but record (no row yet); --record run SIGNOFF PASS 30; --release SIGNOFF PASS 31 with faults 10 of 10 in 48 min; own checks 7 of 7; final equivalence in 69 s; DRC draws cover 205 of 294 windows; CI on a clean clone passed in 383 s"
 23_release,2026-12-25,11ab4e5 (clean checkout),release,0.045,0.000,0.014,0 short (3 over derated),0,10316,"make release with four levels: SIGNOFF PASS with the release bars and faults for 1.0 (30 checks, 10 faults), 1.1 (31, 9), the speed grade (31, 10) and the compact derivative (31, 10); own checks 7 of 7 on all four; check-release-shas passed on all four DEFs; 8,207 s (layouts 6 min, two release lanes of 72 and 57-58 min); beside it 1.1's DRC seed 777 on the main tree still missed window (0,12); slack and area columns are the compact derivative's"
 24_drc_windows,2026-12-25,2ae986a layouts (main tree; compact seed 90 also on the clean checkout of 11ab4e5),drc,0.045,0.000,0.014,0 short (3 over derated),0,10316,"sampled DRC draws read from their window files: compact seeds 90, 99 and 101 drew window (0,12) and passed (217 of 294 windows, 73.8%, every pin window); 1.1 seed 1125 drew its window (0,12) after 320 misses and passed, and with the default and seeds 14, 15, 16, 24, 25, 28 and 777 rerun or run on the current layout (all passed) every window that the ECO touched is checked; the eco_windows pending row is gone; slack and area columns are the compact derivative's"
+25_anchor_repair,2026-12-25,9f16e99 layouts (main tree; records at 958c4df),sign-off,0.031,0.000,0.016,0 short (1 over derated),0,10461,"anchor words addressed by their order in the pair and the quarter run at 456 cycles: the direct run fails on the old RTL from packet 75 and passes on the new; the tree stage's port check stopped 1.0 and the derivative twice (port buffers taken out, then scan_en rebuffered through an inverter) until port buffers and nets were kept on every level; the grade's frozen failed on 628 moved pins until every level placed the released pins; then whole sign-off PASS on 1.0 (28), 1.1 (29), the derivative (30) and the grade (frozen rerun), own checks 7 of 7 each; slack and area columns are 1.0's"
+26_release,2026-12-25,958c4df (clean checkout),release,0.031,0.000,0.016,0 short (1 over derated),0,10461,"make release with the anchor repair on four levels: SIGNOFF PASS with the release bars and faults for 1.0 (30 checks, 10 faults), 1.1 (31, 9), the speed grade (31, 10) and the compact derivative (31, 10); own checks 7 of 7 on all four (quarter-load shares 28.06 to 28.26% at 456 cycles); check-release-shas passed on all four DEFs; 8,798 s; beside it 1.1's DRC seeds 14 to 1125 passed (226 of 368 windows, 38 of 41 ECO windows); slack and area columns are 1.0's"

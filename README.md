@@ -6,7 +6,7 @@ forward and backward reference fields with intensity compensation and
 bicubic quarter-pixel filters, forms the direct vectors from the co-located
 anchor, scores nine candidate predictions with a SAD tree plus a
 lambda-weighted vector cost, and returns the best mode, its vectors and
-costs. It is one flat ASAP7 block with about 52,000 standard cells at
+costs. It is one flat ASAP7 block with about 51,000 standard cells at
 synthesis and eleven SRAM macros, in a 226.638 x 151.740 um die, and takes
 one macroblock every 114 cycles.
 
@@ -31,53 +31,57 @@ runs/layout_compact.png.
 ## Targets and results
 
 Releases 1.0 to 1.3 were built and judged by `make release` on a clean
-checkout of commit 11ab4e5 (runs/23_release.rst). Each level's figures come
+checkout of commit 958c4df (runs/26_release.rst). Each level's figures come
 from its own sign-off and own checks in that run, unless the row names
-another source.
+another source. All four carry the anchor store that reads the words in the
+order sent, and every level's pins stand where release 1.0's first layout
+put them.
 
 | target (1.2's and 1.3's limits where they differ) | limit | 1.0 | 1.1 (ECO) | 1.2 (speed grade) | 1.3 (compact) |
 | --- | --- | --- | --- | --- | --- |
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz (1.2: 833.3 ps) | setup +47.4 ps | +47.4 ps | +16.6 ps | +45.3 ps |
-| hold at FF, both modes | at least 0 after 10 ps uncertainty (flow repairs to 18 ps) | +13.3 ps | +13.1 ps | +14.4 ps | +13.7 ps |
-| internal hold handed over (views) | stated | +13.8 ps | +14.6 ps | +16.1 ps | +14.2 ps |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz (1.2: 833.3 ps) | setup +30.8 ps | +30.8 ps | +16.7 ps | +75.2 ps |
+| hold at FF, both modes | at least 0 after 10 ps uncertainty (flow repairs to 18 ps) | +15.8 ps | +15.8 ps | +13.0 ps | +15.8 ps |
+| internal hold handed over (views) | stated | +15.5 ps | +15.5 ps | +14.9 ps | +16.3 ps |
 | port budgets, port register skew | 450 / 400 ps in, 500 ps out | met | met | met | met |
 | throughput, latency | 128 and 160 cycles | 114, 146 | 114, 146 | 114, 146 | 114, 146 |
-| SLVT share | at most 28% of cells | 0% | 0% | 12.7% | 0% |
-| idle, quarter-load power | at most 15% and 40% of full load | 2.1%, 25.2% | 2.1%, 25.2% | 2.6%, 25.5% | 2.2%, 25.2% |
+| SLVT share | at most 28% of cells | 0% | 0% | 12.5% | 0% |
+| idle, quarter-load power | at most 15% and 40% of full load | 2.2%, 28.1% | 2.2%, 28.1% | 2.6%, 28.3% | 2.3%, 28.1% |
 | gated flops | at least 95% | 99.6% | 99.6% | 99.6% | 99.6% |
-| power; static drop VDD / VSS | 2.4% at the measured load | 119.1 mW; 1.57 / 1.20% | 119.1 mW; 1.57 / 1.20% | 143.7 mW; 1.89 / 1.75% | 119.4 mW; 1.63 / 1.64% |
-| outline, starting utilization | 1.5:1, 54% (1.3: at most 27,500 um2, 68%) | 226.638 x 151.740 um, 54.0% | 1.0's, kept | 1.0's, kept; 54.4% | 202.932 x 135.270 um, 67.9% |
-| routing | signals on M1 to M7, no overflow | M2 to M7, 0 | 0 | M2 to M7, 0 | M2 to M7, 0 short of tracks (3 edges over derated capacity) |
-| scan | chains within 5%, shifted | 16 x 822/823 | 16 x 822 to 829 | 16 x 823/824 | 16 x 823/824 |
+| power; static drop VDD / VSS | 2.4% at the measured load | 119.0 mW; 1.57 / 1.36% | 119.0 mW; 1.57 / 1.36% | 143.7 mW; 1.94 / 1.77% | 119.7 mW; 1.74 / 1.85% |
+| outline, starting utilization | 1.5:1, 54% (1.3: at most 27,500 um2, 68%) | 226.638 x 151.740 um, 54.1% | 1.0's, kept | 1.0's, kept; 54.4% | 202.932 x 135.270 um, 67.9% |
+| routing | signals on M1 to M7, no overflow | M2 to M7, none short of tracks (1 edge over derated capacity) | 0 router violations | M2 to M7, none short (1 over derated) | M2 to M7, none short (2 over derated) |
+| scan | chains within 5%, shifted | 16 x 824/825 | 16 x 824 to 831 | 16 x 825/826 | 16 x 825/826 |
 | BIST, macro enables | pass on the final netlist | pass | pass | pass | pass |
 | LVS; DRC (sampled) | clean | pass; pass | pass; pass | pass; pass | pass; pass |
 | bench, gate-level runs, coverage, mutants | pass | pass | pass | pass | pass |
-| placed cells, cell area | about 50,000 cells planned | 66,206, 10,528 um2 | 66,300, 10,541 um2 | 66,819, 10,559 um2 | 63,227, 10,316 um2 |
-| hold buffers (`make area-classes`) | not a bar | 8,590, 689 um2 | 8,626, 691 um2 | 7,165, 553 um2 | 5,344, 444 um2 |
-| DEF sha256 (`releases.sha256`) | | 695659a920cb7e5e | fb4313b49db84890 | ad6c40791b463175 | dd656629431b5b3a |
+| placed cells, cell area | about 50,000 cells planned | 65,524, 10,461 um2 | 65,610, 10,474 um2 | 66,811, 10,557 um2 | 64,123, 10,421 um2 |
+| hold buffers (`make area-classes`) | not a bar | 7,772, 616 um2 | 7,800, 618 um2 | 7,304, 569 um2 | 5,691, 471 um2 |
+| DEF sha256 (`releases.sha256`) | | 9432ebc73846fdfa | be90b7a1523d06e3 | 10318fe8a31e7aa5 | 40966ea965a9ef39 |
 
 ## Status
 
-Signed off at commit 11ab4e5: releases 1.0, 1.1, 1.2 and 1.3 each gave
-`SIGNOFF PASS` with the release bars and their planted faults (1.0: 30
-checks, 10 faults; 1.1: 31 checks, 9 faults; 1.2: 31 checks, 10 faults;
-1.3: 31 checks, 10 faults), the own checks passed 7 of 7 on each, and all
-four DEFs matched `releases.sha256`. The run took 137 minutes
-(runs/23_release.rst).
+Signed off at commit 958c4df: `make release` on a clean checkout of that
+commit gave `SIGNOFF PASS` with the release bars and their planted faults
+on all four levels (1.0: 30 checks, 10 faults; 1.1: 31 checks, 9 faults;
+1.2: 31 checks, 10 faults; 1.3: 31 checks, 10 faults), the own checks
+passed 7 of 7 on each, and all four DEFs matched `releases.sha256`. The run
+took 147 minutes (runs/26_release.rst).
 
 Open:
-- **Read wires:** the longest read net of a window macro is 92.3 um on 1.3
-  and 85.5 um on 1.0 (`make read-wires`), over the 60 um that both
-  floorplans planned; every read path meets timing at SS.
+- **Read wires:** the longest read net of a window macro is 75.0 um on 1.3
+  and 71.5 um on 1.0 and 1.1 (70.9 um on 1.2; `make read-wires`), over the
+  60 um that the floorplans planned; every read path meets timing at SS.
 - **Estimates:** the SRAMs have typical-only timing views (10% derate) and
   are black boxes to DRC and LVS; power comes from zero-delay activity; DRC
-  is sampled (1.2: 239 of 368 windows over ten draws; 1.3: 217 of 294 over
-  13 draws). Every window that 1.1's ECO touched and every pin window of
-  1.3 was drawn and passed (runs/24_drc_windows.rst).
+  is sampled. On 1.1 nine draws cover 226 of 368 windows and 38 of the 41
+  that the ECO touched; (1,4), (1,11) and (1,12) are unchecked. On 1.0,
+  1.2 and 1.3 only sign-off's default draw has run on these layouts (74 of
+  368 windows, 59 of 294 on 1.3).
 
-doc/release.rst has each release's narrative, the open items and the
-estimates in full; runs/ has the run records, the run table (runs.csv) and
-sign-off excerpts.
+`flow/pins.tcl` placed release 1.0's first pins and no flow runs it now;
+the flow last ran it at commit 5c8a56c. doc/release.rst has each release's
+narrative, the open items and the estimates in full; runs/ has the run
+records, the run table (runs.csv) and sign-off excerpts.
 
 ## Building and testing
 
