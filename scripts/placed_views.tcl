@@ -10,10 +10,12 @@ write_def [file join $out $top.def]
 write_verilog -remove_cells {TAPCELL*} [file join $out $top.v]
 
 # The RTL ties the scan outputs low and the chains drive them here, so the
-# equivalence proof takes a copy without them. The database is not saved.
+# equivalence proof takes a copy without them. The layout keeps port nets
+# out of repair, so each is released first. The database is not saved.
 set removed 0
 foreach bterm [$block getBTerms] {
     if {[string match "scan_out*" [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 0
         odb::dbBTerm_destroy $bterm
         incr removed
     }
