@@ -453,14 +453,14 @@ from the work order, rows 46 to 53 from the readers.
        seeds, and the new pins sit on edge windows that 1.2's draws often
        missed.
      - medium
-     - Seeds are drawn until the windows covered reach 65% of 294, the
-       pin and port-buffer windows among them. Ten draws cover 205 (69.7%)
-       and every pin window but (0,12), which 27 draws missed and ``make
-       check-compact-undrawn-windows`` checks on its own. Seeds 90, 99 and
-       101 drew (0,12) and passed: 13 draws cover 217 (73.8%) with every
-       pin window.
+     - Seeds are drawn until the windows covered reach 65% of 294, with
+       the west-edge pin window (0,12), which few seeds draw, among them.
+       On the layout of commit 958c4df the default draw and seeds 90 (which
+       draws (0,12)) and 1 to 6 passed and cover 191 windows (64.97%), a
+       fraction of a window under the aim; ``make
+       check-compact-undrawn-windows`` also checks (0,12) on its own.
      - ``scripts/drc_windows.py`` over the seeds' runs
-       (runs/22_compact_signoff.rst, runs/24_drc_windows.rst)
+       (runs/26_release.rst)
    * - 44
      - A fourth level's flow in CI, one after another, would take CI past
        its 20-minute aim.

@@ -200,8 +200,9 @@ These hold for every release unless a release is named.
   16, 24, 25, 28, 777 and 1125 also ran and passed: nine draws cover 226
   windows and 38 of the 41 that the ECO touched, and ``scripts/eco_windows.py``
   fails on the other three, (1,4), (1,11) and (1,12), which are unchecked.
-  On 1.0, the speed grade and the compact derivative only the default draw
-  has run on these layouts. ``make check-eco-undrawn-window`` and ``make
+  On the compact derivative the default draw and seeds 90 and 1 to 6
+  passed and cover 191 of its 294 windows (64.97%), (0,12) among them. On
+  1.0 and the speed grade only the default draw has run on these layouts. ``make check-eco-undrawn-window`` and ``make
   check-compact-undrawn-windows`` pass: window (0,12) shows only rules that
   its two neighbours show.
 - **Read wires.** The longest read net of a window macro is 75.0 um on the

@@ -169,6 +169,13 @@ survivor 9 passed again on 1.0's RTL (``make prove-survivor-9``, 967 s) and
 on 1.1's (``make prove-survivor-9-eco``, 789 s): ``PASS: vcost of mv_cost is
 the same under mutant 9 in every cycle after reset``.
 
+CI on a clean clone of the recorded commit then stopped in all three flow
+lanes: the placed views' copy without the scan outputs destroys those
+ports, and their nets were now kept out of repair (``[ERROR ODB-0374]
+Attempt to destroy bterm on dont_touch net scan_out[0]``). The script now
+releases each net first; the database is not saved, so no layout changed
+(commit 05477d4), and CI passed in 404 s.
+
 What was not run
 ----------------
 

@@ -140,9 +140,23 @@ check-eco-undrawn-window`` and ``make check-compact-undrawn-windows`` passed
 on the main tree's layouts (124 and 132 s): window (0,12) shows only rules
 that its two neighbours show, on both.
 
+DRC draws on the compact derivative after the run
+-------------------------------------------------
+
+On the main tree's derivative layout (this run's DEF), ``signoff run
+signoff/tavistock_compact.toml --only drc --seed N`` passed for seeds 90
+and 1 to 5 (at 4 threads, 608 to 682 s) and 6 (at 12 threads, 246 s).
+Seed 90 draws the west-edge pin window (0,12). ``scripts/drc_windows.py``
+over them and the default draw::
+
+    covered 191 of 294 windows (65.0%), 21 x 14 windows of 9.66 x 9.66 um
+
+which is 64.97%, a fraction of a window under the 65% that the design
+review asks.
+
 Not run here
 ------------
 
-More DRC seeds on 1.0, the speed grade and the compact derivative, which
-ran on the earlier layouts, were not repeated: each has its default draw
-alone (74 of 368 windows, 59 of 294 on the derivative).
+More DRC seeds on 1.0 and the speed grade, which ran on the earlier
+layouts, were not repeated: each has its default draw alone (74 of 368
+windows).

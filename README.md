@@ -74,9 +74,9 @@ Open:
 - **Estimates:** the SRAMs have typical-only timing views (10% derate) and
   are black boxes to DRC and LVS; power comes from zero-delay activity; DRC
   is sampled. On 1.1 nine draws cover 226 of 368 windows and 38 of the 41
-  that the ECO touched; (1,4), (1,11) and (1,12) are unchecked. On 1.0,
-  1.2 and 1.3 only sign-off's default draw has run on these layouts (74 of
-  368 windows, 59 of 294 on 1.3).
+  that the ECO touched; (1,4), (1,11) and (1,12) are unchecked. On 1.3
+  eight draws cover 191 of 294 windows (64.97%). On 1.0 and 1.2 only
+  sign-off's default draw has run on these layouts (74 of 368 windows).
 
 `flow/pins.tcl` placed release 1.0's first pins and no flow runs it now;
 the flow last ran it at commit 5c8a56c. doc/release.rst has each release's
